@@ -353,4 +353,5 @@ the testbench must accept both.
    * - ``core_rst_n`` during a beat or record transfer
      - A beat transfers only at an edge at which ``in_ready`` was 1. The message
        cut by the reset is discarded, and so are the records not yet transferred
-       (section 9).
+       (section 9). The reset acts 1 to 3 core cycles after the pin falls, so
+       beats taken in that window are discarded with the cut traffic.

@@ -1,0 +1,34 @@
+// ---------------------------------------------------------------------------
+// avp_rf_128x64.sv  wrapper of the 128x64 two-port register file
+// ---------------------------------------------------------------------------
+
+module avp_rf_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  // Enables are active high and a mask bit of 1 writes its data bit.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+  // The read-during-write result is undefined on the macro.
+  always @(posedge clk) begin
+    read_write_apart : assert (!(read_enable === 1'b1 && write_enable === 1'b1
+                                 && read_address === write_address));
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------
+# avp_slice.toml  sign-off configuration of the AVP slice
+# ------------------------------------------------------------------
+
+include = "signoff/avp_slice.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/avp_slice/1_synth.v"
+odb   = "build/avp_slice/final.odb"
+gds   = "build/avp_slice/final.gds"
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# The kit ships a stub or a model with other ports for these three.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after placement; scan_en is 0 in functional mode"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# Test modes drive each domain reset from its pin through the bypass mux.
+[[crossing]]
+scheme = "other"
+modes  = ["capture", "shift"]
+from   = ["core_rst_n", "fabric_rst_n"]
+reason = "in scan test the reset pins drive the domain resets directly and are held steady by the tester"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "the core reset pin is asynchronous and reaches only the core reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["fabric_rst_n"]
+reason = "copy of the fabric reset in the core domain, which clears the core side of the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.u_sync.second_stage"]
+reason = "copy of the core reset in the fabric domain, which clears the register request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg.u_fabric.request"]
+reason = "register request, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg.u_core.ack"]
+reason = "register acknowledge, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg.u_core.irq_core"]
+reason = "interrupt level, held by a core flop"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.u_fabric.cross_index", "u_reg.u_fabric.cross_write", "u_reg.u_fabric.cross_wdata",
+          "u_reg.u_fabric.match_code", "u_reg.u_fabric.match_vendor"]
+reason = "loaded only while request and the synchronised acknowledge are low, and held until the acknowledge has been seen. The core takes them only in the cycle that its synchronised request raises ack"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.u_core.core_rdata"]
+reason = "loaded in the cycle that raises ack and held until the next request; the fabric side takes it when the synchronised ack rises"

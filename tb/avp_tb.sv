@@ -1,0 +1,2112 @@
+// ---------------------------------------------------------------------------
+// avp_tb.sv  self-checking top-level bench of the AVP slice
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+`include "tb/avp_tb_case.sv"
+`include "tb/avp_tb_ingress_driver.sv"
+`include "tb/avp_tb_record_monitor.sv"
+`include "tb/avp_tb_ahb_master.sv"
+`include "tb/avp_tb_port_checker.sv"
+
+module avp_tb;
+
+  // -------------------------------------------------------------------------
+  // Register map
+  // -------------------------------------------------------------------------
+
+  localparam logic [11:0] ID                = 12'h000;
+  localparam logic [11:0] SCRATCH           = 12'h004;
+  localparam logic [11:0] MATCH_CODE        = 12'h010;
+  localparam logic [11:0] MATCH_VENDOR      = 12'h014;
+  localparam logic [11:0] CONTROL           = 12'h020;
+  localparam logic [11:0] STATUS            = 12'h024;
+  localparam logic [11:0] TIMEOUT           = 12'h028;
+  localparam logic [11:0] INT_STATUS        = 12'h02c;
+  localparam logic [11:0] INT_ENABLE        = 12'h030;
+  localparam logic [11:0] MATCH_WRITE       = 12'h040;
+  localparam logic [11:0] MATCH_SELECT      = 12'h044;
+  localparam logic [11:0] MATCH_READ_CODE   = 12'h048;
+  localparam logic [11:0] MATCH_READ_VENDOR = 12'h04c;
+  localparam logic [11:0] MATCH_READ_CTRL   = 12'h050;
+  localparam logic [11:0] MESSAGES          = 12'h080;
+  localparam logic [11:0] MALFORMED         = 12'h084;
+  localparam logic [11:0] REQUESTS          = 12'h088;
+  localparam logic [11:0] ANSWERS           = 12'h08c;
+
+  localparam logic [31:0] ID_VALUE      = 32'h4156_5031;
+  localparam logic [31:0] TIMEOUT_RESET = 32'd4096;
+  localparam logic [31:0] CLEAR_DONE    = 32'h8;
+
+  localparam int CORE_RESET_CYCLES   = 16;
+  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam int MAX_MATCH_ENTRIES   = 48;
+  localparam int WARMUP_CYCLES       = 2000;
+
+  localparam int OKAY  = 0;
+  localparam int ERROR = 1;
+
+  localparam int READY_ALWAYS  = 0;
+  localparam int READY_RANDOM  = 1;
+  localparam int READY_STRETCH = 2;
+  localparam int READY_HELD    = 3;
+
+  localparam string RUN_NAMES [12] = '{"workload", "walker", "table", "collide", "backpressure", "malformed",
+                                       "ahb", "match_update", "ageing", "reset_core", "reset_fabric",
+                                       "reset_all"};
+
+  localparam string COUNTER_NAMES [9] = '{"MESSAGES", "MALFORMED", "REQUESTS", "ANSWERS", "PAIRED",
+                                          "UNMATCHED", "EVICTED", "TIMEOUTS", "RECORDS"};
+
+  // -------------------------------------------------------------------------
+  // Ports
+  // -------------------------------------------------------------------------
+
+  logic         core_clk;
+  logic         fabric_clk;
+  logic         core_rst_n = 1'b0;
+  logic         fabric_rst_n = 1'b0;
+  logic         in_valid;
+  logic         in_ready;
+  logic [127:0] in_data;
+  logic         in_start;
+  logic         in_end;
+  logic [4:0]   in_count;
+  logic [31:0]  in_meta;
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [255:0] rec_data;
+  logic [31:0]  timestamp = 32'h0;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         irq;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = 8'h00;
+
+  // Inputs reach the DUT 50 ps after the bench drives them, so no edge can
+  // see a value that the bench changes at that same edge.
+  logic           dut_core_rst_n;
+  logic           dut_fabric_rst_n;
+  logic           dut_in_valid;
+  logic [127:0]   dut_in_data;
+  logic           dut_in_start;
+  logic           dut_in_end;
+  logic [4:0]     dut_in_count;
+  logic [31:0]    dut_in_meta;
+  logic           dut_rec_ready;
+  logic [31:0]    dut_timestamp;
+  logic           dut_ahb_hsel;
+  logic [11:0]    dut_ahb_haddr;
+  logic [1:0]     dut_ahb_htrans;
+  logic           dut_ahb_hwrite;
+  logic [2:0]     dut_ahb_hsize;
+  logic [31:0]    dut_ahb_hwdata;
+  logic           dut_ahb_hready;
+
+  assign #0.05 dut_core_rst_n = core_rst_n;
+  assign #0.05 dut_fabric_rst_n = fabric_rst_n;
+  assign #0.05 dut_in_valid = in_valid;
+  assign #0.05 dut_in_data = in_data;
+  assign #0.05 dut_in_start = in_start;
+  assign #0.05 dut_in_end = in_end;
+  assign #0.05 dut_in_count = in_count;
+  assign #0.05 dut_in_meta = in_meta;
+  assign #0.05 dut_rec_ready = rec_ready;
+  assign #0.05 dut_timestamp = timestamp;
+  assign #0.05 dut_ahb_hsel = ahb_hsel;
+  assign #0.05 dut_ahb_haddr = ahb_haddr;
+  assign #0.05 dut_ahb_htrans = ahb_htrans;
+  assign #0.05 dut_ahb_hwrite = ahb_hwrite;
+  assign #0.05 dut_ahb_hsize = ahb_hsize;
+  assign #0.05 dut_ahb_hwdata = ahb_hwdata;
+  assign #0.05 dut_ahb_hready = ahb_hready;
+
+  avp_slice dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (dut_core_rst_n),
+    .fabric_rst_n  (dut_fabric_rst_n),
+    .in_valid      (dut_in_valid),
+    .in_ready      (in_ready),
+    .in_data       (dut_in_data),
+    .in_start      (dut_in_start),
+    .in_end        (dut_in_end),
+    .in_count      (dut_in_count),
+    .in_meta       (dut_in_meta),
+    .rec_valid     (rec_valid),
+    .rec_ready     (dut_rec_ready),
+    .rec_data      (rec_data),
+    .timestamp     (dut_timestamp),
+    .ahb_hsel      (dut_ahb_hsel),
+    .ahb_haddr     (dut_ahb_haddr),
+    .ahb_htrans    (dut_ahb_htrans),
+    .ahb_hwrite    (dut_ahb_hwrite),
+    .ahb_hsize     (dut_ahb_hsize),
+    .ahb_hwdata    (dut_ahb_hwdata),
+    .ahb_hready    (dut_ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // -------------------------------------------------------------------------
+  // Bench parts
+  // -------------------------------------------------------------------------
+
+  avp_tb_case u_case ();
+
+  avp_tb_ingress_driver u_ingress (
+    .core_clk (core_clk),
+    .in_ready (in_ready),
+    .in_valid (in_valid),
+    .in_data  (in_data),
+    .in_start (in_start),
+    .in_end   (in_end),
+    .in_count (in_count),
+    .in_meta  (in_meta)
+  );
+
+  avp_tb_record_monitor u_records (
+    .core_clk  (core_clk),
+    .rec_valid (rec_valid),
+    .rec_data  (rec_data),
+    .rec_ready (rec_ready)
+  );
+
+  avp_tb_ahb_master u_ahb (
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  avp_tb_port_checker u_checker (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_data      (rec_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq)
+  );
+
+  // -------------------------------------------------------------------------
+  // Run settings
+  // -------------------------------------------------------------------------
+
+  string test_name;
+  string case_directory;
+  int seed;
+  real core_period;
+  longint watchdog_cycles;
+
+  int errors = 0;
+  longint core_cycles = 0;
+  int phase = 0;
+  int messages_sent = 0;
+  bit traffic_done = 0;
+  bit tests_may_start = 0;
+  int run_index;
+
+  // Fork branches raise a flag when they end, and the parent waits for the
+  // flags instead of a join, which one Verilator option mis-compiles.
+  bit branch_done [64];
+
+  // -------------------------------------------------------------------------
+  // Clocks
+  // -------------------------------------------------------------------------
+
+  initial begin
+    realtime half;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.94;
+    end
+    half = core_period / 2.0;
+    core_clk = 1'b0;
+    forever begin
+      #(half);
+      core_clk = 1'b1;
+      #(half);
+      core_clk = 1'b0;
+    end
+  end
+
+  // The fabric clock starts at an odd offset. Its phase against the core
+  // clock then moves by 0.12 ns every fabric cycle.
+  initial begin
+    fabric_clk = 1'b0;
+    #(0.373);
+    forever begin
+      #(1.0);
+      fabric_clk = 1'b1;
+      #(1.0);
+      fabric_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  // -------------------------------------------------------------------------
+  // Verdict
+  // -------------------------------------------------------------------------
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("%0.3f ns ERROR [%s] %s", $realtime, test_name, text);
+    end
+  endtask
+
+  task automatic note(string text);
+    $display("%0.3f ns note: %s", $realtime, text);
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_case.errors + u_records.errors + u_ahb.errors + u_checker.errors + u_ingress.errors;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    u_checker.enabled = 0;
+    total = total_errors();
+    $display("run %s: %0d core cycles, %0d records, errors: bench %0d, case %0d, records %0d, ahb %0d,",
+             test_name, core_cycles, u_records.received, errors, u_case.errors, u_records.errors, u_ahb.errors);
+    $display("  ports %0d, ingress %0d", u_checker.errors, u_ingress.errors);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    while (core_cycles < watchdog_cycles) begin
+      @(posedge core_clk);
+    end
+    fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
+    finish_run();
+  end
+
+  // -------------------------------------------------------------------------
+  // Resets
+  // -------------------------------------------------------------------------
+
+  // The core reset pin is asynchronous, so it moves at a random point of the
+  // core cycle; cycles counts the core edges that sample it low.
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(core_period * real'($urandom_range(85, 15)) / 100.0);
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release_after(int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk);
+    end
+    #(core_period * real'($urandom_range(85, 15)) / 100.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    core_reset_assert();
+    core_reset_release_after(cycles);
+  endtask
+
+  // The fabric reset is released synchronously to fabric_clk.
+  task automatic fabric_reset_pulse(int cycles);
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b0;
+    repeat (cycles) begin
+      @(posedge fabric_clk);
+    end
+    fabric_rst_n <= 1'b1;
+  endtask
+
+  task automatic wait_core_ready(string when);
+    int cycles;
+    cycles = 0;
+    while (u_checker.core_ready !== 1'b1) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 4000) begin
+        fail($sformatf("in_ready still low %0d cycles %s", cycles, when));
+        return;
+      end
+    end
+  endtask
+
+  task automatic initial_reset();
+    u_records.set_mode(READY_ALWAYS);
+    timestamp = u_case.phase_timestamp(0);
+    branch_done[0] = 0;
+    branch_done[1] = 0;
+    fork
+      begin
+        core_reset_release_after(CORE_RESET_CYCLES + 4);
+        branch_done[0] = 1;
+      end
+      begin
+        repeat (FABRIC_RESET_CYCLES + 2) begin
+          @(posedge fabric_clk);
+        end
+        fabric_rst_n <= 1'b1;
+        branch_done[1] = 1;
+      end
+    join_none
+    wait (branch_done[0] && branch_done[1]);
+    wait_core_ready("after the first reset");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Register helpers
+  // -------------------------------------------------------------------------
+
+  task automatic apply_config();
+    for (int i = 0; i < u_case.config_count; i++) begin
+      u_ahb.write(u_case.config_writes[i][43:32], u_case.config_writes[i][31:0]);
+    end
+  endtask
+
+  task automatic read_core(logic [11:0] address, output logic [31:0] data);
+    int attempts;
+    u_ahb.retry(1'b0, address, 32'h0, 40, data, attempts);
+  endtask
+
+  task automatic write_core(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    int attempts;
+    u_ahb.retry(1'b1, address, data, 40, unused, attempts);
+  endtask
+
+  // The three writes of an entry hold the bus, so that no other thread
+  // moves the staging registers in between.
+  task automatic write_entry(int index, logic [31:0] code, logic [31:0] vendor, logic [5:0] control);
+    write_group(MATCH_CODE, code, MATCH_VENDOR, vendor, MATCH_WRITE,
+                {10'h0, 6'(index), 7'h0, control[5:3], 3'h0, control[2:0]});
+  endtask
+
+  task automatic write_group(logic [11:0] address_0, logic [31:0] data_0, logic [11:0] address_1,
+                             logic [31:0] data_1, logic [11:0] address_2, logic [31:0] data_2);
+    logic [31:0] unused;
+    int response [3];
+    u_ahb.lock();
+    u_ahb.issue(1'b1, address_0, 3'd2, data_0, unused, response[0]);
+    u_ahb.issue(1'b1, address_1, 3'd2, data_1, unused, response[1]);
+    u_ahb.issue(1'b1, address_2, 3'd2, data_2, unused, response[2]);
+    u_ahb.unlock();
+    if (response[0] != OKAY || response[1] != OKAY || response[2] != OKAY) begin
+      fail($sformatf("match entry write %h %h %h ended %0d %0d %0d", data_0, data_1, data_2, response[0],
+                     response[1], response[2]));
+    end
+  endtask
+
+  task automatic read_entry(int index, output logic [31:0] code, output logic [31:0] vendor,
+                            output logic [31:0] control);
+    u_ahb.write(MATCH_SELECT, 32'(index));
+    u_ahb.read(MATCH_READ_CODE, code);
+    u_ahb.read(MATCH_READ_VENDOR, vendor);
+    u_ahb.read(MATCH_READ_CTRL, control);
+  endtask
+
+  function automatic logic [31:0] entry_control_word(logic [5:0] control);
+    return {23'h0, control[5:3], 3'h0, control[2:0]};
+  endfunction
+
+  task automatic read_counters(output logic [31:0] values [9]);
+    for (int i = 0; i < 9; i++) begin
+      read_core(MESSAGES + 12'(4 * i), values[i]);
+    end
+  endtask
+
+  task automatic check_counters(string when);
+    logic [31:0] values [9];
+    read_counters(values);
+    for (int i = 0; i < 9; i++) begin
+      if (values[i] !== u_case.counters[i]) begin
+        fail($sformatf("%s counter %s reads %0d, the case expects %0d", when, COUNTER_NAMES[i], values[i],
+                       u_case.counters[i]));
+      end
+    end
+    if (values[0] !== values[2] + values[3]) begin
+      fail($sformatf("%s MESSAGES %0d differs from REQUESTS %0d plus ANSWERS %0d", when, values[0], values[2],
+                     values[3]));
+    end
+    if (values[8] !== values[4] + values[5] + values[6] + values[7]) begin
+      fail($sformatf("%s RECORDS %0d differs from the sum of the record kinds", when, values[8]));
+    end
+    if (values[8] !== 32'(u_records.received_since_clear)) begin
+      fail($sformatf("%s RECORDS reads %0d, %0d records were taken", when, values[8],
+                     u_records.received_since_clear));
+    end
+  endtask
+
+  task automatic check_fabric_reset_values(string when);
+    u_ahb.expect_read(ID, ID_VALUE, {"ID ", when});
+    u_ahb.expect_read(SCRATCH, 32'h0, {"SCRATCH ", when});
+  endtask
+
+  // Every core register at its reset value; malformed counts the messages
+  // that the bench dropped on purpose since the reset.
+  task automatic check_core_reset_values(string when, int entries, int malformed = 0);
+    logic [31:0] data;
+    logic [31:0] values [9];
+    read_core(CONTROL, data);
+    if (data !== 32'h1) begin
+      fail($sformatf("CONTROL %s reads %h, expected 00000001", when, data));
+    end
+    u_ahb.expect_read(STATUS, 32'h0, {"STATUS ", when}, 32'h0000_ff01);
+    u_ahb.expect_read(TIMEOUT, TIMEOUT_RESET, {"TIMEOUT ", when});
+    u_ahb.expect_read(INT_STATUS, CLEAR_DONE | (malformed > 0 ? 32'h1 : 32'h0), {"INT_STATUS ", when});
+    u_ahb.expect_read(INT_ENABLE, 32'h0, {"INT_ENABLE ", when});
+    u_ahb.expect_read(MATCH_WRITE, 32'h0, {"MATCH_WRITE ", when});
+    u_ahb.expect_read(MATCH_SELECT, 32'h0, {"MATCH_SELECT ", when});
+    for (int i = 0; i < entries; i++) begin
+      u_ahb.write(MATCH_SELECT, 32'(i));
+      u_ahb.expect_read(MATCH_READ_CTRL, 32'h0, $sformatf("match entry %0d valid bit %s", i, when), 32'h100);
+    end
+    if (entries > 0) begin
+      u_ahb.write(MATCH_SELECT, 32'h0);
+    end
+    read_counters(values);
+    for (int i = 0; i < 9; i++) begin
+      if (values[i] !== ((i == 1) ? 32'(malformed) : 32'h0)) begin
+        fail($sformatf("counter %s %s reads %0d after reset", COUNTER_NAMES[i], when, values[i]));
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Traffic
+  // -------------------------------------------------------------------------
+
+  task automatic set_phase(int index);
+    phase = index;
+    @(posedge core_clk);
+    timestamp <= u_case.phase_timestamp(index);
+  endtask
+
+  task automatic settle(int index);
+    repeat (u_case.phase_settle(index)) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Waits until every message handed over has been walked and has had its
+  // table operation, then until the record port has been empty for a while.
+  task automatic wait_dut_idle(string when);
+    logic [11:0] addresses [4];
+    logic [31:0] values [4];
+    int response;
+    bit complete;
+    int polls;
+    int quiet;
+    addresses = '{MESSAGES, MALFORMED, REQUESTS, ANSWERS};
+    polls = 0;
+    forever begin
+      complete = 1;
+      for (int i = 0; i < 4; i++) begin
+        if (u_ingress.abort) begin
+          return;
+        end
+        u_ahb.transfer(1'b0, addresses[i], 3'd2, 32'h0, values[i], response);
+        if (response != OKAY) begin
+          complete = 0;
+        end
+      end
+      if (complete && values[0] + values[1] == 32'(messages_sent) && values[2] + values[3] == values[0]) begin
+        break;
+      end
+      polls++;
+      if (polls > 300) begin
+        fail($sformatf("%s: %0d messages sent, counters show %0d good, %0d malformed, %0d operations",
+                       when, messages_sent, values[0], values[1], values[2] + values[3]));
+        return;
+      end
+      repeat (32) begin
+        @(posedge core_clk);
+      end
+    end
+    quiet = 0;
+    polls = 0;
+    while (quiet < 64) begin
+      @(posedge core_clk);
+      quiet = (u_checker.core_rec_valid === 1'b1) ? 0 : quiet + 1;
+      if (++polls > 200000) begin
+        fail($sformatf("%s: record port never empty", when));
+        return;
+      end
+      if (u_ingress.abort) begin
+        return;
+      end
+    end
+  endtask
+
+  // Every record of the earlier phases has been received.
+  task automatic wait_phase_records(int count);
+    int cycles;
+    cycles = 0;
+    while (u_records.received_since_clear < count && !u_ingress.abort) begin
+      @(posedge core_clk);
+      if (++cycles > 100000) begin
+        fail($sformatf("phase %0d end: %0d of %0d records received", phase, u_records.received_since_clear, count));
+        u_records.report_missing();
+        return;
+      end
+    end
+  endtask
+
+  // Drives beats first to last. Extra gaps come from style: 0 the case's
+  // gaps, 1 the case's gaps plus random ones.
+  task automatic run_traffic(int first, int last, int style, output bit completed);
+    bit taken;
+    int gap;
+    completed = 0;
+    @(posedge core_clk);
+    for (int i = first; i <= last; i++) begin
+      if (u_ingress.abort) begin
+        return;
+      end
+      if (u_case.phase_break(i)) begin
+        u_ingress.idle(0);
+        if (u_case.has_phase_records && u_records.checking && phase + 1 < u_case.phase_count) begin
+          wait_phase_records(int'(u_case.phase_records[phase + 1]));
+        end
+        wait_dut_idle($sformatf("phase %0d end", phase));
+        if (phase + 1 >= u_case.phase_count) begin
+          fail($sformatf("beat %0d breaks to phase %0d, the case has %0d phases", i, phase + 1,
+                         u_case.phase_count));
+        end else begin
+          set_phase(phase + 1);
+          settle(phase);
+        end
+      end
+      gap = u_case.idle_before(i);
+      if (style == 1 && $urandom_range(99) < 30) begin
+        gap += $urandom_range(6);
+      end
+      if (gap > 0) begin
+        u_ingress.idle(gap);
+      end
+      if (u_ingress.abort) begin
+        return;
+      end
+      u_ingress.offer(u_case.beats[i][167:0], taken);
+      if (!taken) begin
+        return;
+      end
+      if (u_case.beats[i][166]) begin
+        messages_sent++;
+      end
+    end
+    u_ingress.idle(0);
+    completed = 1;
+  endtask
+
+  // Waits for every expected record, reports what is missing once the slice
+  // has gone idle without it, and then watches for extra records.
+  task automatic wait_records(string when);
+    longint start;
+    start = core_cycles;
+    while (!u_records.complete()) begin
+      repeat (64) begin
+        @(posedge core_clk);
+      end
+      if (core_cycles - u_records.last_record_cycle > 20000 && core_cycles - start > 20000) begin
+        u_records.report_missing();
+        fail($sformatf("%s: records missing after 20000 quiet cycles", when));
+        return;
+      end
+    end
+    repeat (500) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // One pass of the case from the current state: configuration, phase 0,
+  // traffic, records and counters.
+  task automatic run_case(string when, int style = 0);
+    bit completed;
+    u_records.restart();
+    messages_sent = 0;
+    set_phase(0);
+    apply_config();
+    settle(0);
+    run_traffic(0, u_case.beat_count - 1, style, completed);
+    if (!completed) begin
+      fail($sformatf("%s: traffic did not complete", when));
+    end
+    wait_records(when);
+    check_counters(when);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Messages made by the bench
+  // -------------------------------------------------------------------------
+
+  // A Diameter header with version 2, which the slice must drop as malformed.
+  function automatic logic [167:0] bad_version_beat(int index);
+    logic [127:0] data;
+    data = '0;
+    if (index == 0) begin
+      data[7:0] = 8'd2;
+      data[31:24] = 8'd32;
+      data[39:32] = 8'h80;
+      return {1'b1, 1'b0, 1'b0, 5'd16, 32'h0000_0005, data};
+    end
+    return {1'b0, 1'b1, 1'b0, 5'd16, 32'h0000_0005, data};
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Figures
+  // -------------------------------------------------------------------------
+
+  // Figures are taken over a window after a warm-up of WARMUP_CYCLES cycles
+  // with in_valid high.
+  //   ingress_beat_rate_pct: 100 times the beats taken over the cycles with
+  //     in_valid high, from the warm-up to the last beat. Idle gaps of the
+  //     case and phase waits have in_valid low and are not counted.
+  //   walker_header_rate_pct: 100 times the AVP, attribute and sub-attribute
+  //     headers of the messages finished in the window (MESSAGES plus
+  //     MALFORMED, read over AHB at both ends) over its core cycles. The
+  //     window opens and closes at samples taken while the source is being
+  //     stalled, so the walker has work throughout.
+  //   table_op_interval_cycles: core cycles of the window over the table
+  //     operations in it (REQUESTS plus ANSWERS at both ends).
+  longint window_offered [2];
+  longint window_accepted [2];
+  longint window_cycle [2];
+  logic [31:0] window_done [2];
+  logic [31:0] window_operations [2];
+  bit window_closed;
+
+  task automatic snapshot(int index);
+    logic [31:0] good;
+    logic [31:0] bad;
+    logic [31:0] requests;
+    logic [31:0] answers;
+    read_core(MESSAGES, good);
+    read_core(MALFORMED, bad);
+    read_core(REQUESTS, requests);
+    read_core(ANSWERS, answers);
+    window_cycle[index] = core_cycles;
+    window_offered[index] = u_ingress.offered;
+    window_accepted[index] = u_ingress.accepted;
+    window_done[index] = good + bad;
+    window_operations[index] = requests + answers;
+  endtask
+
+  task automatic open_window(bit backlogged);
+    longint base;
+    base = u_ingress.offered;
+    while (u_ingress.offered - base < WARMUP_CYCLES && !traffic_done) begin
+      @(posedge core_clk);
+    end
+    // the walker figure needs a backlog, shown by a stalled source
+    while (backlogged && !traffic_done && u_ingress.cycle - u_ingress.last_stall_cycle > 64) begin
+      @(posedge core_clk);
+    end
+    snapshot(0);
+  endtask
+
+  function automatic real beat_rate();
+    longint offered;
+    offered = window_offered[1] - window_offered[0];
+    if (offered <= 0) begin
+      return 0.0;
+    end
+    return 100.0 * real'(window_accepted[1] - window_accepted[0]) / real'(offered);
+  endfunction
+
+  task automatic run_measured(int kind);
+    bit completed;
+    u_records.restart();
+    messages_sent = 0;
+    traffic_done = 0;
+    set_phase(0);
+    apply_config();
+    settle(0);
+    branch_done[2] = 0;
+    branch_done[3] = 0;
+    fork
+      begin
+        run_traffic(0, u_case.beat_count - 1, 0, completed);
+        traffic_done = 1;
+        branch_done[2] = 1;
+      end
+      begin
+        open_window(kind == 1);
+        // the walker window closes at the last sample taken with the source
+        // stalled, so the walker had work in all of it
+        window_closed = 0;
+        while (kind == 1 && !traffic_done) begin
+          repeat (256) begin
+            @(posedge core_clk);
+          end
+          if (!traffic_done && u_ingress.cycle - u_ingress.last_stall_cycle <= 64) begin
+            snapshot(1);
+            window_closed = 1;
+          end
+        end
+        branch_done[3] = 1;
+      end
+    join_none
+    wait (branch_done[2] && branch_done[3]);
+    if (!window_closed) begin
+      snapshot(1);
+    end
+    if (!completed) begin
+      fail("traffic did not complete");
+    end
+    if (window_offered[1] - window_offered[0] < WARMUP_CYCLES) begin
+      note($sformatf("measured window holds only %0d offered cycles", window_offered[1] - window_offered[0]));
+    end
+
+    case (kind)
+      0: begin
+        $display("FIGURE ingress_beat_rate_pct %0.2f", beat_rate());
+        $display("FIGURE cycles %0d", core_cycles);
+      end
+      1: begin
+        longint headers;
+        longint cycles;
+        u_case.walk_all();
+        cycles = window_cycle[1] - window_cycle[0];
+        if (window_done[1] > 32'(u_case.message_count) || window_done[0] > window_done[1] || cycles <= 0) begin
+          fail($sformatf("walker window counts %0d to %0d messages", window_done[0], window_done[1]));
+        end else begin
+          // headers per 100 cycles while the walker is never starved
+          headers = u_case.header_prefix[window_done[1]] - u_case.header_prefix[window_done[0]];
+          $display("walker window: messages %0d to %0d, %0d headers in %0d cycles", window_done[0],
+                   window_done[1], headers, cycles);
+          if (!window_closed) begin
+            note("the source was never stalled after the warm-up, so the walker may have waited");
+          end
+          $display("FIGURE walker_header_rate_pct %0.2f", 100.0 * real'(headers) / real'(cycles));
+        end
+      end
+      default: begin
+        longint cycles;
+        cycles = window_cycle[1] - window_cycle[0];
+        if (window_operations[1] <= window_operations[0]) begin
+          fail("no table operation in the measured window");
+        end else begin
+          $display("table window: %0d operations in %0d cycles", window_operations[1] - window_operations[0],
+                   cycles);
+          $display("FIGURE table_op_interval_cycles %0.2f",
+                   real'(cycles) / real'(window_operations[1] - window_operations[0]));
+        end
+        $display("FIGURE ingress_beat_rate_pct %0.2f", beat_rate());
+      end
+    endcase
+    wait_records("end of traffic");
+    check_counters("end of traffic");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Runs on the case alone
+  // -------------------------------------------------------------------------
+
+  task automatic test_plain();
+    initial_reset();
+    run_case("end of traffic");
+  endtask
+
+  task automatic test_backpressure();
+    int longest_stall;
+    longint stall_start;
+    initial_reset();
+    u_ingress.junk_when_idle = 1;
+    u_records.set_mode(READY_STRETCH);
+    longest_stall = 0;
+    branch_done[4] = 0;
+    branch_done[5] = 0;
+    fork
+      begin
+        run_case("end of traffic", 1);
+        traffic_done = 1;
+        branch_done[4] = 1;
+      end
+      begin
+        // the source must be held off while records cannot leave
+        stall_start = -1;
+        while (!traffic_done) begin
+          @(posedge core_clk);
+          if (u_checker.core_valid === 1'b1 && u_checker.core_ready === 1'b0 && u_checker.core_rec_ready === 1'b0) begin
+            if (stall_start < 0) begin
+              stall_start = core_cycles;
+            end
+            if (int'(core_cycles - stall_start) > longest_stall) begin
+              longest_stall = int'(core_cycles - stall_start);
+            end
+          end else begin
+            stall_start = -1;
+          end
+        end
+        branch_done[5] = 1;
+      end
+    join_none
+    wait (branch_done[4] && branch_done[5]);
+    $display("backpressure: longest ingress stall behind a blocked record port %0d cycles, longest rec_ready low %0d",
+             longest_stall, u_records.longest_low);
+    if (u_case.record_count >= 200 && longest_stall < 100) begin
+      fail("the record port was blocked but the ingress never stalled, so the FIFO never filled");
+    end
+    if (u_case.record_count < 200) begin
+      note($sformatf("only %0d records in the case, FIFO fill not checked", u_case.record_count));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // ahb
+  // -------------------------------------------------------------------------
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] code;
+    logic [31:0] vendor;
+    logic [31:0] control;
+    logic [31:0] status;
+    int response;
+    int write_response;
+    int entries;
+    int waits;
+    logic [11:0] bad_addresses [6];
+    logic [11:0] unmapped [14];
+
+    initial_reset();
+
+    // reset values
+    check_fabric_reset_values("after reset");
+    check_core_reset_values("after reset", MAX_MATCH_ENTRIES + 4);
+
+    // IDLE and BUSY
+    u_ahb.idle_and_busy(40);
+
+    // read-only and read-write fabric registers
+    u_ahb.write(SCRATCH, 32'ha5a5_5a5a);
+    u_ahb.expect_read(SCRATCH, 32'ha5a5_5a5a, "SCRATCH");
+    u_ahb.write(SCRATCH, 32'hffff_ffff);
+    u_ahb.expect_read(SCRATCH, 32'hffff_ffff, "SCRATCH");
+    for (int bit_index = 0; bit_index < 32; bit_index += 5) begin
+      u_ahb.write(SCRATCH, 32'h1 << bit_index);
+      u_ahb.expect_read(SCRATCH, 32'h1 << bit_index, "SCRATCH walking one");
+    end
+    u_ahb.transfer(1'b1, ID, 3'd2, 32'h0, data, response);
+    note($sformatf("write to ID ended %s", u_ahb.response_name(response)));
+    u_ahb.expect_read(ID, ID_VALUE, "ID after a write");
+    u_ahb.write(MATCH_CODE, 32'h1234_5678);
+    u_ahb.expect_read(MATCH_CODE, 32'h1234_5678, "MATCH_CODE");
+    u_ahb.write(MATCH_VENDOR, 32'h9abc_def0);
+    u_ahb.expect_read(MATCH_VENDOR, 32'h9abc_def0, "MATCH_VENDOR");
+
+    // wrong size or alignment ends with ERROR and changes nothing
+    bad_addresses = '{ID, SCRATCH, CONTROL, TIMEOUT, MESSAGES, 12'h100};
+    u_ahb.write(SCRATCH, 32'h5c5c_0001);
+    foreach (bad_addresses[i]) begin
+      for (int size = 0; size < 8; size++) begin
+        if (size != 2) begin
+          u_ahb.transfer(1'b1, bad_addresses[i], 3'(size), 32'hdead_0000 | 32'(size), data, response);
+          if (response != ERROR) begin
+            fail($sformatf("write of size %0d to %h ended %s, expected ERROR", size, bad_addresses[i],
+                           u_ahb.response_name(response)));
+          end
+          u_ahb.transfer(1'b0, bad_addresses[i], 3'(size), 32'h0, data, response);
+          if (response != ERROR) begin
+            fail($sformatf("read of size %0d from %h ended %s, expected ERROR", size, bad_addresses[i],
+                           u_ahb.response_name(response)));
+          end
+        end
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        u_ahb.transfer(1'b1, bad_addresses[i] + 12'(offset), 3'd2, 32'hbeef_0000, data, response);
+        if (response != ERROR) begin
+          fail($sformatf("unaligned write to %h ended %s, expected ERROR", bad_addresses[i] + 12'(offset),
+                         u_ahb.response_name(response)));
+        end
+        u_ahb.transfer(1'b0, bad_addresses[i] + 12'(offset), 3'd2, 32'h0, data, response);
+        if (response != ERROR) begin
+          fail($sformatf("unaligned read of %h ended %s, expected ERROR", bad_addresses[i] + 12'(offset),
+                         u_ahb.response_name(response)));
+        end
+      end
+    end
+    u_ahb.expect_read(SCRATCH, 32'h5c5c_0001, "SCRATCH after refused writes");
+    u_ahb.expect_read(TIMEOUT, TIMEOUT_RESET, "TIMEOUT after refused writes");
+    u_ahb.expect_read(CONTROL, 32'h1, "CONTROL after refused writes");
+
+    // unmapped addresses read 0 and ignore writes
+    unmapped = '{12'h008, 12'h00c, 12'h018, 12'h01c, 12'h034, 12'h03c, 12'h054, 12'h07c, 12'h0a4,
+                 12'h0fc, 12'h100, 12'h400, 12'h800, 12'hffc};
+    foreach (unmapped[i]) begin
+      u_ahb.write(unmapped[i], 32'hffff_ffff);
+      u_ahb.expect_read(unmapped[i], 32'h0, $sformatf("unmapped %h", unmapped[i]));
+    end
+    u_ahb.expect_read(SCRATCH, 32'h5c5c_0001, "SCRATCH after unmapped writes");
+    u_ahb.expect_read(TIMEOUT, TIMEOUT_RESET, "TIMEOUT after unmapped writes");
+
+    // core read-write registers
+    u_ahb.write(CONTROL, 32'h0);
+    u_ahb.expect_read(CONTROL, 32'h0, "CONTROL scan disabled");
+    u_ahb.write(CONTROL, 32'h1);
+    u_ahb.expect_read(CONTROL, 32'h1, "CONTROL scan enabled");
+    begin
+      logic [31:0] written [8];
+      logic [31:0] stored [8];
+      written = '{32'd0, 32'd1, 32'd29999, 32'd30000, 32'd30001, 32'd32767, 32'd12345, 32'd4096};
+      stored  = '{32'd0, 32'd1, 32'd29999, 32'd30000, 32'd30000, 32'd30000, 32'd12345, 32'd4096};
+      for (int i = 0; i < 8; i++) begin
+        u_ahb.write(TIMEOUT, written[i]);
+        u_ahb.expect_read(TIMEOUT, stored[i], $sformatf("TIMEOUT after writing %0d", written[i]));
+      end
+    end
+    u_ahb.write(INT_ENABLE, 32'hffff_ffff);
+    u_ahb.expect_read(INT_ENABLE, 32'hf, "INT_ENABLE all written");
+    u_ahb.write(INT_ENABLE, 32'h5);
+    u_ahb.expect_read(INT_ENABLE, 32'h5, "INT_ENABLE");
+    u_ahb.write(INT_ENABLE, 32'h0);
+    u_ahb.write(MATCH_SELECT, 32'hffff_ffff);
+    u_ahb.expect_read(MATCH_SELECT, 32'h3f, "MATCH_SELECT all written");
+    u_ahb.write(MATCH_SELECT, 32'h0);
+
+    // read-only core registers ignore writes
+    u_ahb.write(STATUS, 32'hffff_ffff);
+    u_ahb.expect_read(STATUS, 32'h0, "STATUS after a write", 32'h0000_ff01);
+    for (int i = 0; i < 9; i++) begin
+      u_ahb.write(MESSAGES + 12'(4 * i), 32'h1234);
+      u_ahb.expect_read(MESSAGES + 12'(4 * i), 32'h0, {COUNTER_NAMES[i], " after a write"});
+    end
+
+    // pipelined transfers, and an address phase held behind another slave
+    u_ahb.pipelined_write_read(SCRATCH, 32'h600d_f00d, SCRATCH, data, write_response, response);
+    if (write_response != OKAY || response != OKAY || data !== 32'h600d_f00d) begin
+      fail($sformatf("pipelined SCRATCH write and read: %s, %s, %h", u_ahb.response_name(write_response),
+                     u_ahb.response_name(response), data));
+    end
+    u_ahb.pipelined_write_read(TIMEOUT, 32'd777, TIMEOUT, data, write_response, response);
+    if (write_response != OKAY || response != OKAY || data !== 32'd777) begin
+      fail($sformatf("pipelined TIMEOUT write and read: %s, %s, %0d", u_ahb.response_name(write_response),
+                     u_ahb.response_name(response), data));
+    end
+    u_ahb.write_behind_other(SCRATCH, 32'h0ddb_a11, 5, response);
+    if (response != OKAY) begin
+      fail("SCRATCH write behind another slave's wait states did not end OKAY");
+    end
+    u_ahb.expect_read(SCRATCH, 32'h0ddb_a11, "SCRATCH written behind another slave");
+    u_ahb.write_behind_other(TIMEOUT, 32'd888, 7, response);
+    if (response != OKAY) begin
+      fail("TIMEOUT write behind another slave's wait states did not end OKAY");
+    end
+    u_ahb.expect_read(TIMEOUT, 32'd888, "TIMEOUT written behind another slave");
+    u_ahb.write(TIMEOUT, TIMEOUT_RESET);
+
+    // match table: every index, entries beyond MATCH_ENTRIES are ignored
+    for (int i = 0; i < 64; i++) begin
+      write_entry(i, 32'hc0de_0000 | 32'(i), 32'h7e00_0000 | 32'(i), 6'(i) | 6'h20);
+    end
+    u_ahb.expect_read(MATCH_WRITE, 32'h0, "MATCH_WRITE");
+    entries = 64;
+    for (int i = 0; i < 64; i++) begin
+      read_entry(i, code, vendor, control);
+      if (code == 32'h0 && vendor == 32'h0 && control == 32'h0) begin
+        if (entries == 64) begin
+          entries = i;
+        end
+      end else if (entries < 64) begin
+        fail($sformatf("match entry %0d reads %h %h %h beyond the table's %0d entries", i, code, vendor,
+                       control, entries));
+      end else if (code !== (32'hc0de_0000 | 32'(i)) || vendor !== (32'h7e00_0000 | 32'(i))
+                   || control !== entry_control_word(6'(i) | 6'h20)) begin
+        fail($sformatf("match entry %0d reads %h %h %h", i, code, vendor, control));
+      end
+    end
+    $display("match table: %0d entries", entries);
+    if (entries < 16 || entries > MAX_MATCH_ENTRIES) begin
+      fail($sformatf("match table has %0d entries, outside 16 to 48", entries));
+    end
+
+    // interrupt status, enable and irq
+    u_ahb.expect_read(INT_STATUS, CLEAR_DONE, "INT_STATUS after reset");
+    u_ahb.write(INT_STATUS, 32'h0);
+    u_ahb.expect_read(INT_STATUS, CLEAR_DONE, "INT_STATUS after writing 0");
+    check_irq(1'b0, "with nothing enabled");
+    u_ahb.write(INT_ENABLE, CLEAR_DONE);
+    check_irq(1'b1, "with CLEAR_DONE enabled");
+    u_ahb.write(INT_STATUS, 32'h7);
+    u_ahb.expect_read(INT_STATUS, CLEAR_DONE, "INT_STATUS after clearing other bits");
+    check_irq(1'b1, "after clearing other bits");
+    u_ahb.write(INT_STATUS, CLEAR_DONE);
+    u_ahb.expect_read(INT_STATUS, 32'h0, "INT_STATUS after clearing CLEAR_DONE");
+    check_irq(1'b0, "after clearing CLEAR_DONE");
+
+    // clear sweep on request
+    u_ahb.write(CONTROL, 32'h3);
+    read_core(STATUS, status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h right after CLEAR, expected the sweep busy", status));
+    end
+    u_ahb.expect_read(CONTROL, 32'h1, "CONTROL after CLEAR");
+    waits = 0;
+    do begin
+      read_core(STATUS, status);
+      waits++;
+    end while (status[0] === 1'b1 && waits < 200);
+    if (status[0] !== 1'b0) begin
+      fail("clear sweep still busy");
+    end
+    u_ahb.expect_read(INT_STATUS, CLEAR_DONE, "INT_STATUS after the sweep");
+    check_irq(1'b1, "after the requested sweep");
+    u_ahb.write(INT_ENABLE, 32'h0);
+    check_irq(1'b0, "after disabling");
+    u_ahb.write(INT_STATUS, 32'hf);
+
+    // the case's traffic from a clean core, counters against the model
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_core_ready("after the core reset");
+    u_ahb.expect_read(SCRATCH, 32'h0ddb_a11, "SCRATCH across a core reset");
+    check_core_reset_values("after a core reset", entries);
+    u_ahb.write(INT_STATUS, 32'hf);
+    u_ahb.write(INT_ENABLE, 32'hf);
+    run_case("end of traffic");
+    read_core(STATUS, status);
+    if (status[15:8] !== 8'h0 || status[0] !== 1'b0) begin
+      fail($sformatf("STATUS %h with the slice idle", status));
+    end
+
+    // event bits follow the counters
+    begin
+      logic [31:0] expected;
+      expected = 32'h0;
+      expected[0] = u_case.counters[1] != 0;
+      expected[1] = u_case.counters[7] != 0;
+      expected[2] = u_case.counters[6] != 0;
+      u_ahb.expect_read(INT_STATUS, expected, "INT_STATUS after traffic", 32'h7);
+      check_irq(expected[2:0] != 3'b000, "after traffic");
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        if (expected[bit_index]) begin
+          u_ahb.write(INT_STATUS, 32'h1 << bit_index);
+          expected[bit_index] = 1'b0;
+          u_ahb.expect_read(INT_STATUS, expected, $sformatf("INT_STATUS after clearing bit %0d", bit_index),
+                            32'h7);
+        end
+      end
+      if (u_case.counters[1] == 0 || u_case.counters[7] == 0 || u_case.counters[6] == 0) begin
+        note("the ahb case does not raise every event bit");
+      end
+      check_irq(1'b0, "after clearing every bit");
+    end
+
+    // counter clear
+    u_ahb.write(CONTROL, 32'h5);
+    u_ahb.expect_read(CONTROL, 32'h1, "CONTROL after COUNTER_CLEAR");
+    for (int i = 0; i < 9; i++) begin
+      u_ahb.expect_read(MESSAGES + 12'(4 * i), 32'h0, {COUNTER_NAMES[i], " after COUNTER_CLEAR"});
+    end
+  endtask
+
+  // irq follows INT_STATUS and INT_ENABLE within a few fabric cycles.
+  task automatic check_irq(bit expected, string when);
+    int cycles;
+    cycles = 0;
+    while (u_checker.bus_irq !== expected && cycles < 8) begin
+      @(posedge fabric_clk);
+      cycles++;
+    end
+    if (u_checker.bus_irq !== expected) begin
+      fail($sformatf("irq %b %s, expected %b", u_checker.bus_irq, when, expected));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // match_update
+  // -------------------------------------------------------------------------
+
+  // Rewrites every configured entry with its own contents, back to back and
+  // with the staging registers moved between entries, while the traffic
+  // runs. A decoy entry alternates between two contents that select nothing;
+  // either half of one joined with the other selects an AVP that lies before
+  // every digest AVP of its message, so a torn entry changes a record.
+  task automatic test_match_update();
+    bit completed;
+    int rewrites;
+    int decoy;
+    logic [63:0] decoy_key;
+    logic [31:0] decoy_code [2];
+    logic [31:0] decoy_vendor [2];
+    int best;
+    int updates;
+    initial_reset();
+    u_case.walk_all();
+
+    decoy = -1;
+    for (int i = 0; i < 16; i++) begin
+      if (!u_case.entry_touched[i] && decoy < 0) begin
+        decoy = i;
+      end
+    end
+    best = 0;
+    foreach (u_case.avp_sensitive[key]) begin
+      if (u_case.avp_sensitive[key] > best && u_case.match_action(0, key[63:32], key[31:0]) == 3'd0
+          && !u_case.match_descend(key[63:32], key[31:0])) begin
+        best = u_case.avp_sensitive[key];
+        decoy_key = key;
+      end
+    end
+    if (decoy >= 0 && best > 0) begin
+      decoy_code[0] = decoy_key[63:32];
+      decoy_vendor[0] = decoy_key[31:0] ^ 32'h5a00_0001;
+      decoy_code[1] = decoy_key[63:32] ^ 32'h00a5_0001;
+      decoy_vendor[1] = decoy_key[31:0];
+      if (u_case.avp_seen.exists({decoy_code[0], decoy_vendor[0]})
+          || u_case.avp_seen.exists({decoy_code[1], decoy_vendor[1]})) begin
+        decoy = -1;
+      end
+    end
+    if (decoy < 0 || best == 0) begin
+      note("no free entry or no unselected AVP for the decoy entry; rewrites only");
+      decoy = -1;
+    end else begin
+      $display("decoy entry %0d around AVP code %0d vendor %0d (%0d AVPs before any digest)", decoy,
+               decoy_key[63:32], decoy_key[31:0], best);
+    end
+
+    u_records.restart();
+    messages_sent = 0;
+    traffic_done = 0;
+    set_phase(0);
+    apply_config();
+    settle(0);
+    rewrites = 0;
+    updates = 0;
+    branch_done[6] = 0;
+    branch_done[7] = 0;
+    branch_done[8] = 0;
+    fork
+      begin
+        run_traffic(0, u_case.beat_count - 1, 0, completed);
+        traffic_done = 1;
+        branch_done[6] = 1;
+      end
+      begin
+        // the case's own updates, in order from the first beat
+        for (int i = 0; i + 2 < u_case.update_count && !traffic_done; i += 3) begin
+          write_group(u_case.updates[i][43:32], u_case.updates[i][31:0], u_case.updates[i + 1][43:32],
+                      u_case.updates[i + 1][31:0], u_case.updates[i + 2][43:32], u_case.updates[i + 2][31:0]);
+          updates++;
+        end
+        branch_done[7] = 1;
+      end
+      begin
+        int side;
+        side = 0;
+        while (!traffic_done) begin
+          for (int i = 0; i < 64 && !traffic_done; i++) begin
+            if (u_case.entry_used[i] && !u_case.entry_touched_by_update(i)) begin
+              write_entry(i, u_case.entry_code[i], u_case.entry_vendor[i], u_case.entry_ctrl[i]);
+              rewrites++;
+            end
+            if (decoy >= 0 && !traffic_done) begin
+              write_entry(decoy, decoy_code[side], decoy_vendor[side], 6'b100_001);
+              side = 1 - side;
+              rewrites++;
+            end
+          end
+          @(posedge core_clk);
+        end
+        branch_done[8] = 1;
+      end
+    join_none
+    wait (branch_done[6] && branch_done[7] && branch_done[8]);
+    $display("match_update: %0d of %0d case updates issued", updates, u_case.update_count / 3);
+    $display("match_update: %0d entry rewrites during traffic", rewrites);
+    if (!completed) begin
+      fail("traffic did not complete");
+    end
+    if (rewrites == 0) begin
+      fail("no entry was rewritten during traffic");
+    end
+    wait_records("end of traffic");
+    check_counters("end of traffic");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Transfers cut by a reset
+  // -------------------------------------------------------------------------
+
+  int reset_core_offset;
+
+  // A fabric reset moves only at fabric edges, m fabric cycles after the
+  // address phase, so it lands floor(m * P) or floor(m * P) + 1 core edges
+  // after it (P is the ratio of the periods), depending on the phase of the
+  // two clocks. Offsets between those sets cannot occur. An offset is
+  // required once the phase gives it at least a tenth of the time.
+  function automatic bit offset_reachable(int offset);
+    real ratio;
+    real product;
+    int whole;
+    real fraction;
+    ratio = 2.0 / core_period;
+    for (int m = 1; m * ratio <= real'(offset) + 1.0; m++) begin
+      product = real'(m) * ratio;
+      whole = int'($floor(product));
+      fraction = product - real'(whole);
+      if ((offset == whole && fraction < 0.9) || (offset == whole + 1 && fraction >= 0.1)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic string offsets_missing(bit hit [int], int span);
+    string text;
+    text = "";
+    for (int offset = 1; offset <= span; offset++) begin
+      if (offset_reachable(offset) && !hit.exists(offset)) begin
+        text = {text, $sformatf(" %0d", offset)};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string access_name(int write);
+    if (write != 0) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  // Core cycles of an undisturbed register handshake.
+  function automatic int handshake_core_cycles();
+    return int'(real'(u_ahb.last_done_edge - u_ahb.last_address_edge) * 2.0 / core_period) + 1;
+  endfunction
+
+  // Starts a transfer and resets one or both domains so that the reset is
+  // first seen by the core side offset core cycles after the address phase;
+  // with fabric set the offset is rounded to a fabric edge and reported.
+  task automatic transfer_under_reset(bit write, logic [11:0] address, logic [31:0] wdata, bit core,
+                                      bit fabric, int offset, output int response,
+                                      output logic [31:0] rdata);
+    longint start;
+    u_ahb.lock();
+    branch_done[9] = 0;
+    branch_done[10] = 0;
+    fork
+      begin
+        u_ahb.issue(write, address, 3'd2, wdata, rdata, response);
+        branch_done[9] = 1;
+      end
+      begin
+        @(u_ahb.address_taken);
+        start = core_cycles;
+        if (fabric) begin
+          while (core_cycles - start < longint'(offset)) begin
+            @(posedge fabric_clk);
+          end
+          fabric_rst_n <= 1'b0;
+          @(posedge fabric_clk);
+          reset_core_offset = int'(core_cycles - start);
+          if (core) begin
+            core_rst_n = 1'b0;
+          end
+        end else begin
+          repeat (offset) begin
+            @(posedge core_clk);
+          end
+          #(core_period * real'($urandom_range(85, 15)) / 100.0);
+          core_rst_n = 1'b0;
+          reset_core_offset = offset;
+        end
+        branch_done[10] = 1;
+      end
+    join_none
+    wait (branch_done[9] && branch_done[10]);
+    branch_done[11] = 0;
+    branch_done[12] = 0;
+    fork
+      begin
+        if (core) begin
+          core_reset_release_after(CORE_RESET_CYCLES);
+        end
+        branch_done[11] = 1;
+      end
+      begin
+        if (fabric) begin
+          // the edge after the assertion already sampled the reset once
+          repeat (FABRIC_RESET_CYCLES - 1) begin
+            @(posedge fabric_clk);
+          end
+          fabric_rst_n <= 1'b1;
+        end
+        branch_done[12] = 1;
+      end
+    join_none
+    wait (branch_done[11] && branch_done[12]);
+    u_ahb.release_bus();
+    u_ahb.unlock();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // reset_core
+  // -------------------------------------------------------------------------
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    int response;
+    int attempts;
+    int cut;
+    int span;
+    bit completed;
+    bit taken;
+    int entries;
+    entries = MAX_MATCH_ENTRIES;
+
+    initial_reset();
+    check_core_reset_values("after the first reset", 0);
+    u_ahb.write(SCRATCH, 32'h5c5c_0001);
+
+    // core reset at its minimum length in mid-traffic with records queued,
+    // a message offered through it and an access in its first cycle after
+    cut = u_case.beat_count / 2;
+    for (int i = 1; i < u_case.beat_count; i++) begin
+      if (u_case.phase_break(i)) begin
+        cut = (i / 2 < cut) ? i / 2 : cut;
+        break;
+      end
+    end
+    for (int i = cut; i < u_case.beat_count; i++) begin
+      if (!u_case.beats[i][167] && !u_case.beats[i][166]) begin
+        cut = i;
+        break;
+      end
+    end
+    u_records.restart();
+    messages_sent = 0;
+    set_phase(0);
+    apply_config();
+    settle(0);
+    branch_done[16] = 0;
+    branch_done[17] = 0;
+    fork
+      begin
+        run_traffic(0, u_case.beat_count - 1, 0, completed);
+        while (!u_ingress.abort) begin
+          @(posedge core_clk);
+        end
+        u_ingress.abort = 0;
+
+        // The pin reset acts after its synchroniser, and beats taken before
+        // in_ready falls belong to the discarded traffic.
+        while (u_ingress.seen_ready !== 1'b0) begin
+          @(posedge core_clk);
+        end
+        u_ingress.offer(bad_version_beat(0), taken);
+        u_ingress.offer(bad_version_beat(1), taken);
+        u_ingress.idle(0);
+        branch_done[16] = 1;
+      end
+      begin
+        longint base;
+        base = u_ingress.accepted;
+        while (u_ingress.accepted - base < longint'(cut)) begin
+          @(posedge core_clk);
+        end
+        u_records.set_mode(READY_HELD, 1'b0);
+        repeat (20) begin
+          @(posedge core_clk);
+        end
+        core_reset_assert();
+        u_ingress.abort = 1;
+        $display("%0.3f ns core reset in mid-traffic after %0d beats, %0d records taken", $realtime,
+                 u_ingress.accepted - base, u_records.received_since_clear);
+        branch_done[13] = 0;
+        branch_done[14] = 0;
+        branch_done[15] = 0;
+        fork
+          begin
+            repeat (4) begin
+              @(posedge core_clk);
+            end
+            u_records.forbid = 1;
+            u_records.set_mode(READY_ALWAYS);
+            branch_done[13] = 1;
+          end
+          begin
+            core_reset_release_after(CORE_RESET_CYCLES);
+            branch_done[14] = 1;
+          end
+          begin
+            longint release_edge;
+            @(posedge core_rst_n);
+            u_ahb.lock();
+            @(posedge fabric_clk);
+            release_edge = u_ahb.edges;
+            u_ahb.issue(1'b0, TIMEOUT, 3'd2, 32'h0, data, response, 1'b1);
+            if (response == OKAY && data !== TIMEOUT_RESET) begin
+              fail($sformatf("TIMEOUT read in the first cycle after the core reset ends: %0d", data));
+            end
+            $display("first access after core reset: %s", u_ahb.response_name(response));
+
+            // normal from 5 fabric cycles after the release
+            while (u_ahb.edges - release_edge < 5) begin
+              @(posedge fabric_clk);
+            end
+            u_ahb.issue(1'b0, TIMEOUT, 3'd2, 32'h0, data, response, 1'b1);
+            if (response != OKAY || data !== TIMEOUT_RESET) begin
+              fail($sformatf("TIMEOUT read 5 fabric cycles after the core reset ends: %s %0d",
+                             u_ahb.response_name(response), data));
+            end
+
+            // the clear sweep is still running
+            u_ahb.issue(1'b0, STATUS, 3'd2, 32'h0, data, response, 1'b1);
+            u_ahb.unlock();
+            if (response != OKAY || data !== 32'h1) begin
+              fail($sformatf("STATUS during the clear sweep after the core reset: %s %h, expected 00000001",
+                             u_ahb.response_name(response), data));
+            end
+            branch_done[15] = 1;
+          end
+        join_none
+        wait (branch_done[13] && branch_done[14] && branch_done[15]);
+        branch_done[17] = 1;
+      end
+    join_none
+    wait (branch_done[16] && branch_done[17]);
+    u_records.restart();
+    u_records.forbid = 1;
+    messages_sent = 1;
+    wait_dut_idle("the malformed message after reset");
+    check_fabric_reset_values_kept(32'h5c5c_0001);
+    check_core_reset_values("after a core reset in mid-traffic", entries, 1);
+    u_ahb.write(CONTROL, 32'h5);
+    u_ahb.write(INT_STATUS, 32'hf);
+
+    // the whole case right after the reset in mid-traffic
+    run_case("end of traffic after a core reset in mid-traffic");
+
+    // a long core reset: core registers end with ERROR, nothing is written
+    u_ahb.write(TIMEOUT, 32'd1111);
+    branch_done[18] = 0;
+    branch_done[19] = 0;
+    fork
+      begin
+        core_reset_pulse(120);
+        branch_done[18] = 1;
+      end
+      begin
+        repeat (30) begin
+          @(posedge core_clk);
+        end
+        u_ahb.transfer(1'b1, TIMEOUT, 3'd2, 32'd2222, data, response);
+        if (response != ERROR) begin
+          fail($sformatf("TIMEOUT write in core reset ended %s, expected ERROR", u_ahb.response_name(response)));
+        end
+        u_ahb.transfer(1'b0, INT_ENABLE, 3'd2, 32'h0, data, response);
+        if (response != ERROR) begin
+          fail($sformatf("INT_ENABLE read in core reset ended %s, expected ERROR", u_ahb.response_name(response)));
+        end
+        u_ahb.expect_read(SCRATCH, 32'h5c5c_0001, "SCRATCH during a core reset");
+        u_ahb.expect_read(ID, ID_VALUE, "ID during a core reset");
+        branch_done[19] = 1;
+      end
+    join_none
+    wait (branch_done[18] && branch_done[19]);
+    wait_core_ready("after a long core reset");
+    read_core(TIMEOUT, data);
+    if (data !== TIMEOUT_RESET) begin
+      fail($sformatf("TIMEOUT %0d after a core reset with a write in it", data));
+    end
+
+    // DR-7: the core reset at every core cycle of a read and a write handshake
+    u_ahb.write(TIMEOUT, 32'd1234);
+    u_ahb.read(TIMEOUT, data);
+    span = handshake_core_cycles() + 4;
+    $display("register handshake: %0d fabric cycles, sweeping %0d core offsets",
+             u_ahb.last_done_edge - u_ahb.last_address_edge, span + 1);
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset <= span; offset++) begin
+        transfer_under_reset(write[0], TIMEOUT, 32'd2222, 1'b1, 1'b0, offset, response, data);
+        if (response != OKAY && response != ERROR) begin
+          fail($sformatf("%s of TIMEOUT with core reset at offset %0d ended %s", access_name(write),
+                         offset, u_ahb.response_name(response)));
+        end else if (u_ahb.last_done_edge - u_ahb.last_address_edge > 20) begin
+          fail($sformatf("%s of TIMEOUT with core reset at offset %0d ended %0d cycles after its address phase",
+                         access_name(write), offset, u_ahb.last_done_edge - u_ahb.last_address_edge));
+        end
+        if (!write && response == OKAY && data !== 32'd1234 && data !== TIMEOUT_RESET) begin
+          fail($sformatf("read of TIMEOUT with core reset at offset %0d ended OKAY with %0d", offset, data));
+        end
+        read_core(TIMEOUT, data);
+        if (data !== TIMEOUT_RESET) begin
+          fail($sformatf("TIMEOUT %0d after the core reset at offset %0d of a %s", data, offset,
+                         access_name(write)));
+        end
+        write_core(TIMEOUT, 32'd1234);
+      end
+    end
+    wait_core_ready("after the handshake sweep");
+
+    // the slice still works: the whole case from a clean core
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_core_ready("after the last core reset");
+    check_core_reset_values("after the last core reset", 0);
+    run_case("end of traffic after core resets");
+    u_ahb.expect_read(SCRATCH, 32'h5c5c_0001, "SCRATCH after every core reset");
+  endtask
+
+  task automatic check_fabric_reset_values_kept(logic [31:0] scratch);
+    u_ahb.expect_read(ID, ID_VALUE, "ID after a core reset");
+    u_ahb.expect_read(SCRATCH, scratch, "SCRATCH kept across a core reset");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // reset_fabric
+  // -------------------------------------------------------------------------
+
+  // A fabric reset at its minimum length with an address phase driven inside
+  // it, then an access in the first cycle after it ends. first selects a
+  // write then read back (1) or a read first (2).
+  task automatic fabric_reset_with_access(logic [11:0] inside_address, logic [11:0] address,
+                                          logic [31:0] data, logic [31:0] reset_value, int first);
+    logic [31:0] rdata;
+    int response;
+    u_ahb.lock();
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b0;
+    u_ahb.transfer_in_reset(1'b1, inside_address, 32'hbad0_bad0);
+    repeat (FABRIC_RESET_CYCLES - 3) begin
+      @(posedge fabric_clk);
+    end
+    fabric_rst_n <= 1'b1;
+    if (first == 1) begin
+      u_ahb.issue(1'b1, address, 3'd2, data, rdata, response, 1'b1);
+      if (response != OKAY) begin
+        fail($sformatf("write of %h in the first cycle after the fabric reset ended %s", address,
+                       u_ahb.response_name(response)));
+      end
+      u_ahb.issue(1'b0, address, 3'd2, 32'h0, rdata, response, 1'b1);
+      if (response != OKAY || rdata !== data) begin
+        fail($sformatf("read back of %h after the fabric reset: %s %h, expected %h", address,
+                       u_ahb.response_name(response), rdata, data));
+      end
+    end else begin
+      u_ahb.issue(1'b0, address, 3'd2, 32'h0, rdata, response, 1'b1);
+      if (response != OKAY || rdata !== reset_value) begin
+        fail($sformatf("read of %h in the first cycle after the fabric reset: %s %h, expected %h", address,
+                       u_ahb.response_name(response), rdata, reset_value));
+      end
+      u_ahb.issue(1'b1, address, 3'd2, data, rdata, response, 1'b1);
+      u_ahb.issue(1'b0, address, 3'd2, 32'h0, rdata, response, 1'b1);
+      if (response != OKAY || rdata !== data) begin
+        fail($sformatf("read back of %h after the fabric reset: %s %h, expected %h", address,
+                       u_ahb.response_name(response), rdata, data));
+      end
+    end
+    u_ahb.unlock();
+  endtask
+
+  // Review case 3: a fabric reset in each core cycle of a match entry write
+  // leaves the entry whole-old or whole-new.
+  task automatic match_write_reset_sweep(int entry, string when);
+    logic [31:0] code [2];
+    logic [31:0] vendor [2];
+    logic [5:0] control [2];
+    logic [31:0] read_code;
+    logic [31:0] read_vendor;
+    logic [31:0] read_control;
+    logic [31:0] rdata;
+    int response;
+    int span;
+    int old_side;
+    int trials;
+    int covered;
+    bit hit [int];
+    int outcome [2];
+
+    code = '{32'hfeed_0a01, 32'hfeed_0b02};
+    vendor = '{32'hface_0a01, 32'hface_0b02};
+    control = '{6'b100_001, 6'b101_011};
+    write_entry(entry, code[0], vendor[0], control[0]);
+    u_ahb.write(MATCH_SELECT, 32'(entry));
+    u_ahb.read(MATCH_READ_CODE, rdata);
+    span = handshake_core_cycles() + 2;
+    old_side = 0;
+    outcome = '{0, 0};
+    trials = 0;
+    covered = 0;
+    while ((trials == 0 || offsets_missing(hit, span) != "") && trials < 400) begin
+      int new_side;
+      int offset;
+      new_side = 1 - old_side;
+      offset = trials % (span + 1);
+      u_ahb.write(MATCH_CODE, code[new_side]);
+      u_ahb.write(MATCH_VENDOR, vendor[new_side]);
+      repeat ($urandom_range(3)) begin
+        @(posedge fabric_clk);
+      end
+      transfer_under_reset(1'b1, MATCH_WRITE, {10'h0, 6'(entry), 7'h0, control[new_side][5:3], 3'h0,
+                           control[new_side][2:0]}, 1'b0, 1'b1, offset, response, rdata);
+      if (!hit.exists(reset_core_offset)) begin
+        hit[reset_core_offset] = 1;
+        covered++;
+      end
+      trials++;
+      u_ahb.write(MATCH_SELECT, 32'(entry));
+      u_ahb.read(MATCH_READ_CODE, read_code);
+      u_ahb.read(MATCH_READ_VENDOR, read_vendor);
+      u_ahb.read(MATCH_READ_CTRL, read_control);
+      if (read_code === code[new_side] && read_vendor === vendor[new_side]
+          && read_control === entry_control_word(control[new_side])) begin
+        outcome[1]++;
+        old_side = new_side;
+      end else if (read_code === code[old_side] && read_vendor === vendor[old_side]
+                   && read_control === entry_control_word(control[old_side])) begin
+        outcome[0]++;
+        if (response == OKAY) begin
+          fail($sformatf("%s: entry %0d kept its old contents after its write ended OKAY", when, entry));
+        end
+      end else begin
+        fail($sformatf("%s: entry %0d reads %h %h %h after a fabric reset %0d core cycles into its write",
+                       when, entry, read_code, read_vendor, read_control, reset_core_offset));
+        write_entry(entry, code[0], vendor[0], control[0]);
+        old_side = 0;
+      end
+    end
+    $display("%s: %0d trials, %0d core offsets up to %0d reached, entry old %0d times, new %0d times", when,
+             trials, covered, span, outcome[0], outcome[1]);
+    if (offsets_missing(hit, span) != "") begin
+      fail($sformatf("%s: core offsets%s not reached", when, offsets_missing(hit, span)));
+    end
+    write_entry(entry, code[0], vendor[0], 6'b000_000);
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [31:0] timeout_value;
+    logic [31:0] data;
+    bit completed;
+    int entry;
+    initial_reset();
+    u_case.walk_all();
+    entry = -1;
+    for (int i = 15; i >= 0; i--) begin
+      if (!u_case.entry_used[i] && entry < 0) begin
+        entry = i;
+      end
+    end
+    if (u_case.avp_seen.exists({32'hfeed_0a01, 32'hface_0a01})
+        || u_case.avp_seen.exists({32'hfeed_0b02, 32'hface_0b02})) begin
+      fail("the case uses the codes of the bench's spare entry");
+    end
+
+    u_records.restart();
+    messages_sent = 0;
+    traffic_done = 0;
+    set_phase(0);
+    apply_config();
+    settle(0);
+    u_ahb.write(INT_ENABLE, CLEAR_DONE);
+    check_irq(1'b1, "with CLEAR_DONE enabled");
+    read_core(TIMEOUT, timeout_value);
+    branch_done[20] = 0;
+    branch_done[21] = 0;
+    fork
+      begin
+        run_traffic(0, u_case.beat_count - 1, 0, completed);
+        traffic_done = 1;
+        branch_done[20] = 1;
+      end
+      begin
+        // fabric reset alone in mid-traffic, DR-6 write then read back
+        repeat (200) begin
+          @(posedge core_clk);
+        end
+        u_ahb.write(SCRATCH, 32'h1357_9bdf);
+        fabric_reset_with_access(SCRATCH, SCRATCH, 32'hd6d6_0001, 32'h0, 1);
+        check_irq(1'b1, "after a fabric reset");
+        u_ahb.expect_read(TIMEOUT, timeout_value, "TIMEOUT kept across a fabric reset");
+        u_ahb.expect_read(INT_ENABLE, CLEAR_DONE, "INT_ENABLE kept across a fabric reset");
+
+        // DR-6 with a read first, and a core register in the first cycle
+        fabric_reset_with_access(INT_ENABLE, SCRATCH, 32'hd6d6_0002, 32'h0, 2);
+        u_ahb.expect_read(INT_ENABLE, CLEAR_DONE, "INT_ENABLE after a write inside a fabric reset");
+        fabric_reset_with_access(SCRATCH, INT_ENABLE, 32'h0000_000f, CLEAR_DONE, 1);
+        fabric_reset_with_access(SCRATCH, INT_ENABLE, CLEAR_DONE, 32'h0000_000f, 2);
+        u_ahb.expect_read(SCRATCH, 32'h0, "SCRATCH after a write inside a fabric reset");
+        check_irq(1'b1, "after the fabric resets");
+
+        // review case 3 under traffic
+        if (entry < 0) begin
+          fail("no spare match entry for the match write sweep");
+        end else begin
+          match_write_reset_sweep(entry, "match write under fabric reset");
+        end
+        branch_done[21] = 1;
+      end
+    join_none
+    wait (branch_done[20] && branch_done[21]);
+    if (!completed) begin
+      fail("traffic did not complete");
+    end
+    wait_records("end of traffic");
+    check_counters("end of traffic");
+    u_ahb.expect_read(TIMEOUT, timeout_value, "TIMEOUT after every fabric reset");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // reset_all
+  // -------------------------------------------------------------------------
+
+  // Random register contents, match entries, traffic and back-pressure, then
+  // both resets at their minimum lengths.
+  task automatic random_state_then_reset(int variant);
+    bit completed;
+    int cut;
+    cut = int'($urandom_range(u_case.beat_count - 1));
+    $display("%0.3f ns reset_all: random start %0d, traffic to beat %0d", $realtime, variant, cut);
+    u_records.checking = 0;
+    u_records.set_mode(READY_RANDOM);
+    messages_sent = 0;
+    traffic_done = 0;
+    set_phase(0);
+    apply_config();
+    branch_done[22] = 0;
+    branch_done[23] = 0;
+    fork
+      begin
+        if (u_case.beat_count > 0) begin
+          run_traffic(0, cut, 1, completed);
+        end
+        traffic_done = 1;
+        branch_done[22] = 1;
+      end
+      begin
+        while (!traffic_done) begin
+          case ($urandom_range(5))
+            0: u_ahb.write(SCRATCH, $urandom);
+            1: u_ahb.write(TIMEOUT, 32'($urandom_range(30000)));
+            2: u_ahb.write(INT_ENABLE, $urandom);
+            3: write_entry(int'($urandom_range(63)), $urandom, $urandom, 6'($urandom));
+            4: u_ahb.write(MATCH_SELECT, $urandom);
+            default: u_ahb.write(CONTROL, 32'($urandom_range(1)));
+          endcase
+        end
+        branch_done[23] = 1;
+      end
+    join_none
+    wait (branch_done[22] && branch_done[23]);
+    repeat ($urandom_range(200)) begin
+      @(posedge core_clk);
+    end
+    // both together, core first, or fabric first
+    u_ahb.lock();
+    case (variant % 3)
+      0: begin
+        @(posedge fabric_clk);
+        fabric_rst_n <= 1'b0;
+        #(0.01);
+        core_rst_n = 1'b0;
+        branch_done[24] = 0;
+        branch_done[25] = 0;
+        fork
+          begin
+            core_reset_release_after(CORE_RESET_CYCLES);
+            branch_done[24] = 1;
+          end
+          begin
+            repeat (FABRIC_RESET_CYCLES) begin
+              @(posedge fabric_clk);
+            end
+            fabric_rst_n <= 1'b1;
+            branch_done[25] = 1;
+          end
+        join_none
+        wait (branch_done[24] && branch_done[25]);
+      end
+      1: begin
+        branch_done[26] = 0;
+        branch_done[27] = 0;
+        fork
+          begin
+            core_reset_pulse(CORE_RESET_CYCLES);
+            branch_done[26] = 1;
+          end
+          begin
+            repeat (3) begin
+              @(posedge fabric_clk);
+            end
+            fabric_reset_pulse(FABRIC_RESET_CYCLES);
+            branch_done[27] = 1;
+          end
+        join_none
+        wait (branch_done[26] && branch_done[27]);
+      end
+      default: begin
+        branch_done[28] = 0;
+        branch_done[29] = 0;
+        fork
+          begin
+            fabric_reset_pulse(FABRIC_RESET_CYCLES);
+            branch_done[28] = 1;
+          end
+          begin
+            repeat (5) begin
+              @(posedge core_clk);
+            end
+            core_reset_pulse(CORE_RESET_CYCLES);
+            branch_done[29] = 1;
+          end
+        join_none
+        wait (branch_done[28] && branch_done[29]);
+      end
+    endcase
+    u_ahb.unlock();
+    u_records.set_mode(READY_ALWAYS);
+    u_records.checking = 1;
+    u_records.restart();
+    wait_core_ready("after both resets");
+    check_fabric_reset_values($sformatf("after both resets, variant %0d", variant));
+    check_core_reset_values($sformatf("after both resets, variant %0d", variant), MAX_MATCH_ENTRIES);
+  endtask
+
+  task automatic test_reset_all();
+    logic [31:0] data;
+    int response;
+    int span;
+    int trials;
+    int covered;
+    bit hit [int];
+
+    // both from the start at their minimum lengths
+    u_records.set_mode(READY_ALWAYS);
+    timestamp = u_case.phase_timestamp(0);
+    branch_done[30] = 0;
+    branch_done[31] = 0;
+    fork
+      begin
+        core_reset_release_after(CORE_RESET_CYCLES);
+        branch_done[30] = 1;
+      end
+      begin
+        repeat (FABRIC_RESET_CYCLES) begin
+          @(posedge fabric_clk);
+        end
+        fabric_rst_n <= 1'b1;
+        branch_done[31] = 1;
+      end
+    join_none
+    wait (branch_done[30] && branch_done[31]);
+    wait_core_ready("after the first reset");
+    check_fabric_reset_values("after the first reset");
+    check_core_reset_values("after the first reset", MAX_MATCH_ENTRIES);
+
+    // from random start states
+    for (int variant = 0; variant < 3; variant++) begin
+      random_state_then_reset(variant);
+    end
+
+    // both resets in each core cycle of a register read and write
+    $display("%0.3f ns reset_all: both resets across register transfers", $realtime);
+    write_core(TIMEOUT, 32'd1234);
+    u_ahb.read(TIMEOUT, data);
+    span = handshake_core_cycles() + 2;
+    for (int write = 0; write < 2; write++) begin
+      hit.delete();
+      covered = 0;
+      trials = 0;
+      while ((trials == 0 || offsets_missing(hit, span) != "") && trials < 400) begin
+        repeat ($urandom_range(3)) begin
+          @(posedge fabric_clk);
+        end
+        transfer_under_reset(write[0], TIMEOUT, 32'd2222, 1'b1, 1'b1, trials % (span + 1), response, data);
+        if (!hit.exists(reset_core_offset)) begin
+          hit[reset_core_offset] = 1;
+          if (reset_core_offset <= span) begin
+            covered++;
+          end
+        end
+        trials++;
+        u_ahb.expect_read(SCRATCH, 32'h0, "SCRATCH after both resets");
+        read_core(TIMEOUT, data);
+        if (data !== TIMEOUT_RESET) begin
+          fail($sformatf("TIMEOUT %0d after both resets %0d core cycles into a %s", data, reset_core_offset,
+                         access_name(write)));
+        end
+        write_core(TIMEOUT, 32'd1234);
+        u_ahb.write(SCRATCH, 32'h2468_ace0);
+      end
+      $display("both resets across a %s: %0d trials, %0d core offsets up to %0d reached", access_name(write),
+               trials, covered, span);
+      if (offsets_missing(hit, span) != "") begin
+        fail($sformatf("both resets across a %s: core offsets%s not reached", access_name(write),
+                       offsets_missing(hit, span)));
+      end
+    end
+
+    // the whole case after all of it, from both resets together
+    $display("%0.3f ns reset_all: whole case", $realtime);
+    branch_done[32] = 0;
+    branch_done[33] = 0;
+    fork
+      begin
+        core_reset_pulse(CORE_RESET_CYCLES);
+        branch_done[32] = 1;
+      end
+      begin
+        fabric_reset_pulse(FABRIC_RESET_CYCLES);
+        branch_done[33] = 1;
+      end
+    join_none
+    wait (branch_done[32] && branch_done[33]);
+    wait_core_ready("after the last resets");
+    check_core_reset_values("after the last resets", 0);
+    run_case("end of traffic after both resets");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run selection
+  // -------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("case=%s", case_directory)) begin
+      case_directory = {"tests/cases/", test_name};
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles)) begin
+      watchdog_cycles = 1_000_000;
+    end
+    void'($urandom(seed));
+
+    u_case.load(case_directory);
+    if (!u_case.loaded) begin
+      finish_run();
+    end else begin
+      u_records.load({case_directory, "/records.hex"}, {case_directory, "/alternatives.hex"},
+                     u_case.record_count);
+      $display("run %s, seed %0d", test_name, seed);
+      run_index = -1;
+      foreach (RUN_NAMES[i]) begin
+        if (RUN_NAMES[i] == test_name) begin
+          run_index = i;
+        end
+      end
+      tests_may_start = 1;
+    end
+  end
+
+  // Each run is its own process, which keeps the generated code of one run
+  // apart from the others.
+  initial begin
+    wait (tests_may_start);
+    if (run_index < 0) begin
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 0);  // workload
+    initial_reset();
+    run_measured(0);
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 1);  // walker
+    initial_reset();
+    run_measured(1);
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 2);  // table
+    initial_reset();
+    run_measured(2);
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && (run_index == 3 || run_index == 5 || run_index == 8));
+    test_plain();
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 4);  // backpressure
+    test_backpressure();
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 6);  // ahb
+    test_ahb();
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 7);  // match_update
+    test_match_update();
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 9);  // reset_core
+    test_reset_core();
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 10);  // reset_fabric
+    test_reset_fabric();
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 11);  // reset_all
+    test_reset_all();
+    finish_run();
+  end
+
+endmodule
