@@ -11,6 +11,7 @@
     "rtl/avp_ing.sv",
     "rtl/avp_hdr.sv",
     "rtl/avp_match.sv",
+    "rtl/avp_avw_shift.sv",
     "rtl/avp_avw.sv",
     "rtl/avp_crc.sv",
     "rtl/avp_ext.sv",
@@ -23,18 +24,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.94, "target_ns": 0.94},
-    {"port": "fabric_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.94,
+      "target_ns": 0.94
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": true}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "avp_tb",
-    "files": ["tb/avp_tb.sv"],
+    "files": [
+      "tb/avp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -53,9 +74,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/avp_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/avp_slice.sdc"]},
-  "goal": {"figure": "bench_ingress_beat_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/avp_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_beat_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
