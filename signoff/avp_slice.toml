@@ -88,3 +88,57 @@ reason = "loaded only while request and the synchronised acknowledge are low, an
 scheme = "qualified"
 from   = ["u_reg.u_core.core_rdata"]
 reason = "loaded in the cycle that raises ack and held until the next request; the fabric side takes it when the synchronised ack rises"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+# One constraint file serves all three; SIGNOFF_MODE selects the case
+# analysis and the periods.
+[[mode]]
+name = "func"
+sdc  = ["flow/avp_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["flow/avp_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/avp_slice.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets the specification adds
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "in_ready"
+modes     = ["func", "capture"]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name     = "rec_ready"
+modes    = ["func", "capture"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func", "capture"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------------------
+# Makefile  flow stages of the AVP slice
+# ---------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= $(or $(PYTHON_EXE),python3)
+
+BUILD  := build/avp_slice
+LOGS   := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+ORFS   := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/orfs
+
+SYNTH_DB   := $(BUILD)/orfs/results/asap7/avp_slice/base/1_synth.odb
+RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SETTINGS   := flow/config.mk flow/avp_slice.sdc flow/scripts/load.tcl
+
+export TMPDIR := /tmp
+
+.PHONY: synth floorplan pdn scan place report ci-place check-floorplan clean-flow
+
+# ---------------------------------------------------------------------------
+# Stage runner
+# ---------------------------------------------------------------------------
+
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND): the command runs only when the
+# hash of the inputs' contents differs from the last good run, or the output
+# is missing
+define stage
+	@mkdir -p $(LOGS) $(STAMPS)
+	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ( $(4) ) > $(LOGS)/$(1).log 2>&1; then \
+	    echo $$sum > $(STAMPS)/$(1); \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    grep -v -e STA-1212 -e STA-1111 -e STA-1140 -e read_liberty $(LOGS)/$(1).log | tail -30; \
+	    echo "$(1): FAILED"; \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
+# $(call openroad,SCRIPT,EXTRA): one of the flow's own Tcl stages
+openroad = $(ORFS) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
+  STAGE_DIR=$(BUILD) SYNTH_DB=$(SYNTH_DB) $(2)
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+synth:
+	$(call stage,synth,design.json $(RTL) $(SETTINGS),$(BUILD)/1_synth.v,\
+	  $(ORFS) clean_synth && $(ORFS) synth && cp $(BUILD)/orfs/results/asap7/avp_slice/base/1_2_yosys.v $(BUILD)/1_synth.v)
+
+floorplan: synth
+	$(call stage,floorplan,$(SYNTH_DB) $(SETTINGS) flow/scripts/floorplan.tcl,$(BUILD)/2_floorplan.odb,$(call openroad,floorplan))
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/scripts/pdn.tcl,$(BUILD)/3_pdn.odb,$(call openroad,pdn))
+
+scan: pdn
+	$(call stage,scan,$(BUILD)/3_pdn.odb $(SETTINGS) flow/scripts/scan.tcl,$(BUILD)/4_scan.odb,$(call openroad,scan))
+
+place: scan
+	$(call stage,place,$(BUILD)/4_scan.odb $(SETTINGS) flow/scripts/place.tcl,$(BUILD)/5_place.odb,$(call openroad,place) && cp $(BUILD)/5_place.odb $(BUILD)/placed.odb)
+
+# Slack of every mode, utilization, region density and the layout picture.
+# An endpoint that no mode constrains stops the flow.
+report: place
+	$(call stage,report,$(BUILD)/5_place.odb $(SETTINGS) flow/scripts/report.tcl flow/scripts/picture.py,$(BUILD)/reports/placed.png,\
+	  for mode in func capture shift; do $(call openroad,report,REPORT_MODE=$$mode) || exit 1; done && \
+	  $(PYTHON) flow/scripts/picture.py $(BUILD)/reports/shapes.tsv $(CURDIR)/$(BUILD)/reports/placed.png && \
+	  sort $(BUILD)/reports/unconstrained_func.txt > $(BUILD)/reports/unconstrained.txt && \
+	  for mode in capture shift; do sort $(BUILD)/reports/unconstrained_$$mode.txt | comm -12 - $(BUILD)/reports/unconstrained.txt > $(BUILD)/reports/unconstrained.tmp; \
+	    mv $(BUILD)/reports/unconstrained.tmp $(BUILD)/reports/unconstrained.txt; done && \
+	  if [ -s $(BUILD)/reports/unconstrained.txt ]; then echo "unconstrained in every mode:"; cat $(BUILD)/reports/unconstrained.txt; exit 1; fi)
+	@cat $(BUILD)/reports/layout.txt
+	@for mode in func capture shift; do echo "mode $$mode"; cat $(BUILD)/reports/timing_$$mode.txt; done
+
+check-floorplan: place
+	CHECK_DB=$(BUILD)/placed.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+
+ci-place: report check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)

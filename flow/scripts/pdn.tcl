@@ -1,0 +1,76 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl  power grid: rails, M8 and M9 mesh, macro grids
+# ---------------------------------------------------------------------------
+
+source flow/scripts/load.tcl
+load_stage $::env(STAGE_DIR)/2_floorplan.odb
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Supplies
+# ---------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+
+# VDD and VSS straps alternate every half pitch on both mesh layers
+set pitch  $::env(POWER_MESH_PITCH)
+set width  1.6
+set offset [expr {$pitch / 4}]
+set spacing [expr {$pitch / 2 - $width}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+# Narrow M7 straps gather the rails between the mesh straps. An M8 strap of
+# the other supply would block a stack from the rails straight to M9, and the
+# rows between macros are too short to meet a strap every 20 um.
+set gather_pitch 5.04
+add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing [expr {$gather_pitch / 2 - 0.16}] \
+  -pitch $gather_pitch -offset [expr {$gather_pitch / 4}]
+
+# A wider cut pitch than pdngen's own keeps the V6 and V8 arrays at the
+# spacing that the DRC deck wants
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------------------
+# Macro grids
+# ---------------------------------------------------------------------------
+
+# Each macro's M4 supply stripes join the M7 straps that cross it
+set halo $::env(MACRO_HALO)
+set masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -macro -name macros -cells [lsort -unique $masters] \
+  -orient {R0 MY} -halo [list $halo $halo $halo $halo] -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch 0.078
+
+pdngen
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# Every supply pin and every rail must reach the block pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $::env(STAGE_DIR)/reports/grid_$net.rpt
+}
+
+write_stage $::env(STAGE_DIR)/3_pdn.odb

@@ -1,0 +1,250 @@
+# ---------------------------------------------------------------------------
+# place.tcl  global placement, scan stitching and setup repair
+# ---------------------------------------------------------------------------
+
+source flow/scripts/load.tcl
+load_stage $::env(STAGE_DIR)/4_scan.odb
+
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ---------------------------------------------------------------------------
+# Region guides
+# ---------------------------------------------------------------------------
+
+# The placer takes a region as a fence that no other cell may enter, which
+# leaves repair buffers nowhere to go, so the floorplan's regions guide the
+# start instead: each unit's cells begin spread over a box in its region, and
+# global placement goes on from there. Fractions are of the die.
+#                 x     y     width  height
+set guides [dict create \
+  u_ing  {      0.42  0.62  0.06   0.30 } \
+  u_hdr  {      0.34  0.58  0.08   0.30 } \
+  u_avw  {      0.04  0.54  0.30   0.18 } \
+  u_txt  {      0.50  0.04  0.46   0.20 } \
+  u_ext  {      0.04  0.30  0.28   0.18 } \
+  u_out  {      0.04  0.28  0.14   0.20 } \
+  u_reg  {      0.32  0.28  0.16   0.18 } \
+]
+
+set die [$block getDieArea]
+set die_width  [$die dx]
+set die_height [$die dy]
+expr {srand(1)}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {^(u_[a-z]+)[/.]} [$inst getName] -> unit] || ![dict exists $guides $unit]} {
+    continue
+  }
+  lassign [dict get $guides $unit] x y width height
+  set x [expr {round(($x + rand() * $width) * $die_width)}]
+  set y [expr {round(($y + rand() * $height) * $die_height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+global_placement -skip_initial_place -timing_driven -routability_driven \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# The clock port behind a net, through clock gates and buffers
+proc clock_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A chain may not end on a synchroniser's first stage, which samples a flop
+# of the other clock or a pin that has no clock. Its ends also avoid flops
+# behind a clock gate: OpenSTA passes no edge through a gate whose test enable
+# is held high, so such an end would be untimed in shift mode.
+proc chain_end {flop domain} {
+  global clock_of
+  set clock [[$flop findITerm CLK] getNet]
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "core_rst_n"} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [info exists clock_of([$driver getName])]} {
+      return [expr {$clock_of([$driver getName]) eq $domain}]
+    }
+  }
+  return 1
+}
+
+# The nearest flop to an end of the chain that may stand there, moved to it
+proc settle_end {members domain from_end} {
+  set order [expr {$from_end ? [lreverse $members] : $members}]
+  set index 0
+  while {$index < [llength $order] && ![chain_end [lindex $order $index] $domain]} {
+    incr index
+  }
+  if {$index == [llength $order]} {
+    error "no flop of the $domain chain may end it"
+  }
+  set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+  return [expr {$from_end ? [lreverse $order] : $order}]
+}
+
+# Serpentine order in bands a few rows high, so that each link is short
+proc serpentine {flops} {
+  set band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# A net on an output pin, made if the pin has none
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove what drove a scan output while the RTL tied it low
+proc release_output {bterm} {
+  set net [$bterm getNet]
+  $bterm disconnect
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      break
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+array set clock_of {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    if {$source ni {core_clk fabric_clk}} {
+      error "scan flop [$inst getName] has no clock port ($source)"
+    }
+    set clock_of([$inst getName]) $source
+    lappend flops $inst
+  }
+}
+
+set core_flops   [serpentine [lmap flop $flops {expr {$clock_of([$flop getName]) eq "core_clk" ? $flop : [continue]}}]]
+set fabric_flops [serpentine [lmap flop $flops {expr {$clock_of([$flop getName]) eq "fabric_clk" ? $flop : [continue]}}]]
+
+# Chains 0 to 6 share the core_clk flops within one flop; chain 7 takes every
+# fabric_clk flop
+set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set length [expr {[llength $core_flops] / $core_chains + ($chain < [llength $core_flops] % $core_chains)}]
+  lappend chains [lrange $core_flops $start [expr {$start + $length - 1}]]
+  set start [expr {$start + $length}]
+}
+lappend chains $fabric_flops
+
+set chain 0
+foreach members $chains {
+  set domain [expr {$chain < $core_chains ? "core_clk" : "fabric_clk"}]
+
+  set members [settle_end [settle_end $members $domain 0] $domain 1]
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $members {
+    [$flop findITerm SI] connect $previous
+    set previous [output_net [$flop findITerm QN]]
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  release_output $scan_out
+  $scan_out connect $previous
+
+  puts [format "chain %d  %-10s %5d flops" $chain $domain [llength $members]]
+  incr chain
+}
+
+# ---------------------------------------------------------------------------
+# Buffering and legal placement
+# ---------------------------------------------------------------------------
+
+# Setup is repaired here as in the stock flow's post-placement step; hold
+# waits for the clock tree
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# Buffers from repair join the supplies, and every supply pin must reach the
+# block pins
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_stage $::env(STAGE_DIR)/5_place.odb
