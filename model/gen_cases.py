@@ -261,21 +261,21 @@ STANDARD_ENTRIES = (
 )
 
 WALKER_ENTRIES = (
-    (0, D, AVP_SUBSCRIPTION_ID, 0, True, ACTION_NONE),
-    (1, D, AVP_SUBSCRIPTION_ID_DATA, 0, False, ACTION_DIGEST),
-    (2, D, AVP_MULTIPLE_SERVICES_CREDIT_CONTROL, 0, True, ACTION_NONE),
-    (3, D, AVP_USED_SERVICE_UNIT, 0, True, ACTION_NONE),
-    (4, D, AVP_CC_TOTAL_OCTETS, 0, False, ACTION_DIGEST),
-    (5, D, AVP_MSISDN, VENDOR_3GPP, False, ACTION_MSISDN_TBCD),
-    (6, D, AVP_SUBSCRIPTION_DATA, VENDOR_3GPP, True, ACTION_NONE),
-    (7, D, AVP_APN_CONFIGURATION_PROFILE, VENDOR_3GPP, True, ACTION_NONE),
-    (8, D, AVP_APN_CONFIGURATION, VENDOR_3GPP, True, ACTION_NONE),
-    (9, D, AVP_EPS_SUBSCRIBED_QOS_PROFILE, VENDOR_3GPP, True, ACTION_NONE),
-    (10, R, VSA_IMSI, VENDOR_3GPP, False, ACTION_DIGEST),
-    (12, R, ATTR_USER_NAME, 0, False, ACTION_DIGEST),
-    (13, R, ATTR_CALLING_STATION_ID, 0, False, ACTION_MSISDN_ASCII),
-    (14, R, ATTR_CALLING_STATION_ID, 0, False, ACTION_FRAMED_IP),
-    (11, D, AVP_SERVICE_INFORMATION, VENDOR_3GPP, False, ACTION_DIGEST),
+    (16, D, AVP_SUBSCRIPTION_ID, 0, True, ACTION_NONE),
+    (17, D, AVP_SUBSCRIPTION_ID_DATA, 0, False, ACTION_DIGEST),
+    (18, D, AVP_MULTIPLE_SERVICES_CREDIT_CONTROL, 0, True, ACTION_NONE),
+    (19, D, AVP_USED_SERVICE_UNIT, 0, True, ACTION_NONE),
+    (20, D, AVP_CC_TOTAL_OCTETS, 0, False, ACTION_DIGEST),
+    (21, D, AVP_MSISDN, VENDOR_3GPP, False, ACTION_MSISDN_TBCD),
+    (22, D, AVP_SUBSCRIPTION_DATA, VENDOR_3GPP, True, ACTION_NONE),
+    (23, D, AVP_APN_CONFIGURATION_PROFILE, VENDOR_3GPP, True, ACTION_NONE),
+    (24, D, AVP_APN_CONFIGURATION, VENDOR_3GPP, True, ACTION_NONE),
+    (25, D, AVP_EPS_SUBSCRIBED_QOS_PROFILE, VENDOR_3GPP, True, ACTION_NONE),
+    (26, R, VSA_IMSI, VENDOR_3GPP, False, ACTION_DIGEST),
+    (28, R, ATTR_USER_NAME, 0, False, ACTION_DIGEST),
+    (29, R, ATTR_CALLING_STATION_ID, 0, False, ACTION_MSISDN_ASCII),
+    (30, R, ATTR_CALLING_STATION_ID, 0, False, ACTION_FRAMED_IP),
+    (27, D, AVP_SERVICE_INFORMATION, VENDOR_3GPP, False, ACTION_DIGEST),
 )
 
 UPDATE_BASE_ENTRIES = (
@@ -297,6 +297,25 @@ UPDATE_SECOND = (
     (7, R, VSA_IMSI, VENDOR_3GPP, False, ACTION_DIGEST),
     (9, D, AVP_SUBSCRIPTION_ID, 0, False, ACTION_DIGEST),
 )
+
+
+# Entries with their own code and vendor each, at every combination of
+# protocol, vendor and action. Codes are free RADIUS types and Diameter codes,
+# and the vendor is a number that no other item uses, so every item of the
+# other protocol with the same code and vendor must take no action.
+SWEEP_CODE = 200
+SWEEP_VENDOR = 41234
+SWEEP_ACTIONS = (ACTION_DIGEST, ACTION_MSISDN_TBCD, ACTION_MSISDN_ASCII, ACTION_FRAMED_IP)
+
+
+def sweep_entries(indices):
+    entries = []
+    for number, index in enumerate(indices):
+        protocol = R if number % 2 else D
+        vendor = SWEEP_VENDOR if (number >> 1) % 2 else 0
+        action = SWEEP_ACTIONS[(number >> 2) % 4]
+        entries.append((index, protocol, SWEEP_CODE + index, vendor, False, action))
+    return entries
 
 
 def entry_writes(entries):
@@ -338,6 +357,7 @@ class Case:
         self.alternative_config = None
         self.empty_phases = False
         self.sustained = False
+        self.sweep = []
 
     def write(self, address, data):
         self.config.append((address, data & 0xFFFFFFFF))
@@ -346,6 +366,25 @@ class Case:
         for entry in entries:
             if limit is None or entry[0] < limit:
                 self.config.extend(entry_writes([entry]))
+
+    def protocol_sweep(self, entries, diameter, radius):
+        """For each entry, an item of its protocol and one of the other, each in its own transaction."""
+        rng = self.random
+        for index, protocol, code, vendor, _, action in entries:
+            if action == ACTION_DIGEST:
+                data = rng.randbytes(1 + rng.randrange(12))
+            elif action == ACTION_MSISDN_ASCII:
+                data = digits(rng, 8).encode()
+            else:
+                data = rng.randbytes(4)
+            for item_protocol in (protocol, 1 - protocol):
+                if item_protocol == D:
+                    diameter([diameter_avp(code, data, vendor or None)])
+                elif vendor:
+                    radius([radius_vsa(vendor, [radius_sub_attribute(code, data)])])
+                else:
+                    radius([radius_attribute(code, data)])
+        self.sweep.extend(entries)
 
     def phase(self, settle, timestamp):
         self.phases.append(Phase(settle, timestamp & 0xFFFFFFFF))
@@ -917,11 +956,13 @@ def filler(length):
 
 def walker():
     case = Case("walker", 102, timestamp=0x0B000000)
+    sweep = sweep_entries(range(16))
+    case.entries(sweep)
     case.entries(WALKER_ENTRIES)
 
-    # entry 15 takes the code and vendor still staged for entry 11
+    # entry 31 takes the code and vendor still staged for entry 27
     control = model.match_control(True, D, True, ACTION_NONE)
-    case.write(REG_MATCH_WRITE, model.match_write_word(15, control))
+    case.write(REG_MATCH_WRITE, model.match_write_word(31, control))
 
     # indices above every entry count are ignored
     control = model.match_control(True, D, False, ACTION_MSISDN_ASCII)
@@ -1133,6 +1174,31 @@ def walker():
                       radius_vsa(vendor, []),
                       radius_attribute(ATTR_CALLING_STATION_ID, person.msisdn.encode())]
         send_pair(radius_pair(network.radius_access[0], ACCESS_REQUEST, attributes, ACCESS_REJECT, []))
+
+    # Short address data with more items behind it, at every alignment. The
+    # bytes after the data (padding, then the next header) are not all zero,
+    # and must read as 0.
+    for length in range(8):
+        for slot in range(4):
+            person = network.person()
+            following = [diameter_u32(AVP_SERVICE_IDENTIFIER, rng.getrandbits(32))
+                         for _ in range(1 + (length + slot) % 3)]
+            avps = [filler(12 + 4 * slot),
+                    diameter_avp(AVP_MSISDN, tbcd(person.msisdn)[:length], VENDOR_3GPP, padding=b"\xff\xff\xff")]
+            send_pair(ccr(avps + following))
+        for lead in range(8):
+            person = network.person()
+            following = [radius_attribute(ATTR_CLASS, rng.randbytes(1 + rng.randrange(4)))
+                         for _ in range(1 + (length + lead) % 3)]
+            attributes = [radius_attribute(ATTR_CLASS, rng.randbytes(2 * lead + length % 2)),
+                          radius_attribute(ATTR_CALLING_STATION_ID, person.msisdn[:length].encode())]
+            send_pair(radius_pair(network.radius_access[0], ACCESS_REQUEST, attributes + following,
+                                  ACCESS_REJECT, []))
+
+    # every low entry decides for its own protocol only
+    case.protocol_sweep(sweep, lambda avps: send_pair(ccr(avps)),
+                        lambda attributes: send_pair(radius_pair(network.radius_access[0], ACCESS_REQUEST,
+                                                                 attributes, ACCESS_REJECT, [])))
     return case
 
 
@@ -1148,20 +1214,24 @@ def table():
     radius_connections = [rng.randrange(1, 0x8000) for _ in range(2)]
     identifiers = [0, 0]
     pending = []
+
+    def accounting_pair(request_attributes=(), answer_attributes=()):
+        which = rng.randrange(2)
+        identifier = identifiers[which]
+        identifiers[which] = (identifier + 1) & 0xFF
+        request = radius_message(ACCOUNTING_REQUEST, identifier, list(request_attributes), rng.randbytes(16))
+        answer = radius_message(ACCOUNTING_RESPONSE, identifier, list(answer_attributes), rng.randbytes(16))
+        connection = radius_connections[which]
+        return Transaction(request, meta_word(connection, 0, R, rng.getrandbits(15)),
+                           answer, meta_word(connection, 1, R, rng.getrandbits(15)), "radius")
+
     messages = 0
     while messages < 5200 or pending:
         if pending and (messages >= 5200 or len(pending) >= 24 or rng.random() < 0.5):
             transaction = pending.pop(rng.randrange(min(len(pending), 8)))
             send_answer(case, transaction)
         elif rng.random() < 0.2:
-            which = rng.randrange(2)
-            identifier = identifiers[which]
-            identifiers[which] = (identifier + 1) & 0xFF
-            request = radius_message(ACCOUNTING_REQUEST, identifier, [], rng.randbytes(16))
-            answer = radius_message(ACCOUNTING_RESPONSE, identifier, [], rng.randbytes(16))
-            connection = radius_connections[which]
-            transaction = Transaction(request, meta_word(connection, 0, R, rng.getrandbits(15)),
-                                      answer, meta_word(connection, 1, R, rng.getrandbits(15)), "radius")
+            transaction = accounting_pair()
             send_request(case, transaction)
             pending.append(transaction)
         else:
@@ -1172,6 +1242,37 @@ def table():
                 messages += 1
             if rng.random() < 0.995:
                 pending.append(transaction)
+        messages += 1
+
+    # Two-beat messages with one item in the end beat: RADIUS of every length
+    # from 22 to 32 bytes, and Diameter of 32 bytes whose AVP has a length of 9
+    # to 12. The walk ends inside the end beat, at odd lengths and on padding
+    # too, and the walker still keeps up with the full beat rate.
+    def state_pair():
+        transaction = short.transaction()
+        avps = [diameter_avp(AVP_ORIGIN_STATE_ID, rng.randbytes(1 + rng.randrange(4)), padding=rng.randbytes(3))
+                for _ in range(2)]
+        hop_by_hop = int.from_bytes(transaction.request[12:16], "big")
+        end_to_end = int.from_bytes(transaction.request[16:20], "big")
+        command = int.from_bytes(transaction.request[5:8], "big")
+        application = int.from_bytes(transaction.request[8:12], "big")
+        request = diameter_message(command, application, hop_by_hop, end_to_end, avps[:1])
+        answer = diameter_message(command, application, hop_by_hop, end_to_end, avps[1:], request=False)
+        return Transaction(request, transaction.request_meta, answer, transaction.answer_meta, "diameter short")
+
+    messages = 0
+    while messages < 1200 or pending:
+        if pending and (messages >= 1200 or len(pending) >= 24 or rng.random() < 0.5):
+            transaction = pending.pop(rng.randrange(min(len(pending), 8)))
+            send_answer(case, transaction)
+        else:
+            if rng.random() < 0.5:
+                transaction = state_pair()
+            else:
+                transaction = accounting_pair([radius_attribute(ATTR_CLASS, rng.randbytes(rng.randrange(11)))],
+                                              [radius_attribute(ATTR_REPLY_MESSAGE, rng.randbytes(rng.randrange(11)))])
+            send_request(case, transaction)
+            pending.append(transaction)
         messages += 1
     return case
 
@@ -1534,6 +1635,40 @@ def malformed():
                       radius_vsa(VENDOR_3GPP, [radius_sub_attribute(VSA_NSAPI, b"")]),
                       radius_attribute(ATTR_USER_NAME, person.imsi.encode())]), r_meta)
 
+    # The longest messages, with the extracted items at their end, beyond
+    # byte 32,768 for Diameter. They are answers, so their unmatched records
+    # show the summary. One byte more than the longest is malformed.
+    def filling(room, largest, smallest, item):
+        items = []
+        while room:
+            length = min(room, largest)
+            if room - length in range(1, smallest):
+                length -= smallest
+            items.append(item(length))
+            room -= length
+        return items
+
+    for size in (32900, 65532, 65536):
+        tail = [subscription_id(0, person.msisdn), diameter_avp(AVP_MSISDN, tbcd(person.msisdn), VENDOR_3GPP)]
+        room = size - 20 - len(b"".join(tail))
+        avps = filling(room, 4000, 8, lambda length: diameter_avp(AVP_SESSION_ID, rng.randbytes(length - 8)))
+        message = diameter(avps + tail, request=False)
+        assert len(message) == size
+        if size > 65535:
+            bad(message, d_meta)
+        else:
+            case.send(message, d_meta)
+    for size in (4096, 4097):
+        tail = [radius_attribute(ATTR_USER_NAME, person.imsi.encode())]
+        room = size - 20 - len(tail[0])
+        attributes = filling(room, 255, 2, lambda length: radius_attribute(ATTR_CLASS, rng.randbytes(length - 2)))
+        message = radius_message(ACCOUNTING_RESPONSE, rng.randrange(256), attributes + tail, rng.randbytes(16))
+        assert len(message) == size
+        if size > 4096:
+            bad(message, r_meta)
+        else:
+            case.send(message, r_meta)
+
     # a dropped request leaves its answer unmatched
     transaction = network.transaction()
     data = bytearray(transaction.request)
@@ -1591,8 +1726,10 @@ def ahb():
 
 def match_update():
     case = Case("match_update", 108, timestamp=0x30000000)
+    sweep = sweep_entries(range(16, model.MATCH_ENTRIES))
     case.entries(UPDATE_BASE_ENTRIES)
     case.entries(UPDATE_FIRST)
+    case.entries(sweep)
     case.write(REG_TIMEOUT, 4096)
     case.alternative_config = case.config + entry_writes(UPDATE_SECOND)
     updates = []
@@ -1630,6 +1767,21 @@ def match_update():
         pending.append(transaction)
     while pending:
         send_answer(case, pending.pop(0))
+
+    # every high entry decides for its own protocol only, while being rewritten
+    gy = network.gy[0]
+
+    def diameter(avps):
+        transaction = diameter_pair(gy, CMD_CREDIT_CONTROL, APP_CREDIT_CONTROL, avps, [])
+        send_request(case, transaction)
+        send_answer(case, transaction)
+
+    def radius(attributes):
+        transaction = radius_pair(network.radius_access[0], ACCESS_REQUEST, attributes, ACCESS_REJECT, [])
+        send_request(case, transaction)
+        send_answer(case, transaction)
+
+    case.protocol_sweep(sweep, diameter, radius)
     return case
 
 
@@ -1825,6 +1977,56 @@ def update_free(case, reference, alternative):
             raise AssertionError(f"{case.name}: an update changes a record's status")
 
 
+class ProtocolFault(model.MatchTable):
+    """A match table whose entry index matches either protocol always or never."""
+
+    def __init__(self, table, index, matches):
+        self.entries = table.entries
+        self.index = index
+        self.matches = matches
+
+    def lookup(self, protocol, code, vendor):
+        action = None
+        descend = False
+        for number, entry in enumerate(self.entries):
+            if not entry.valid or entry.code != code or entry.vendor != vendor:
+                continue
+            if protocol == PROTOCOL_DIAMETER and entry.protocol == protocol and entry.descend:
+                descend = True
+            same = self.matches if number == self.index else entry.protocol == protocol
+            if same and action is None:
+                action = entry.action
+        return (action or ACTION_NONE), descend
+
+
+def sweep_visible(case, reference):
+    """A sweep entry that matched its other protocol, or not its own, changes a record."""
+    configured = model.SliceModel()
+    for address, data in case.config:
+        configured.register_write(address, data)
+    mask = (1 << 125) - 1
+    shown = set()
+    for record in reference.records:
+        shown.add((record.value >> 131) & mask)
+        shown.add((record.value >> 3) & mask)
+    for index, _, code, vendor, _, _ in case.sweep:
+        for matches in (False, True):
+            fault = ProtocolFault(configured.match, index, matches)
+            changed = False
+            for result in reference.messages:
+                decoded = result.decoded
+                if decoded.malformed or (decoded.summary >> 3) not in shown:
+                    continue
+                if not any(visit.code == code and visit.vendor == vendor for visit in decoded.visits):
+                    continue
+                if model.decode(result.data, result.meta, fault).summary != decoded.summary:
+                    changed = True
+                    break
+            if not changed:
+                raise AssertionError(f"{case.name}: entry {index} matching "
+                                     f"{'both protocols' if matches else 'neither protocol'} changes no record")
+
+
 def walker_cost(result, beats):
     if result.decoded.malformed:
         return beats
@@ -1854,7 +2056,7 @@ def estimate(case, beats, reference):
 
 def validate(case, beats, reference):
     for result in reference.messages:
-        if message_beats(result) > 64:
+        if message_beats(result) > 4096:
             raise AssertionError(f"{case.name}: message of {message_beats(result)} beats")
     for beat in beats:
         if beat.idle > 255:
@@ -1863,6 +2065,7 @@ def validate(case, beats, reference):
         if phase.settle > 0xFFFF:
             raise AssertionError(f"{case.name}: settle above 65535")
 
+    sweep_visible(case, reference)
     if case.empty_phases and any(reference.phase_occupancy):
         raise AssertionError(f"{case.name}: a phase leaves requests in the table")
     schedule_free(case, beats, reference)

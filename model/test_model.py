@@ -205,6 +205,26 @@ def test_match_priority_and_descend():
     assert table.lookup(PROTOCOL_DIAMETER, 1, 0) == (ACTION_NONE, False)
 
 
+def test_protocol_decides_between_entries():
+    data = b"\x0a\x01\x02\x03"
+    table = match_table((
+        (3, PROTOCOL_RADIUS, 210, 41234, False, ACTION_DIGEST),
+        (5, PROTOCOL_DIAMETER, 210, 41234, False, ACTION_FRAMED_IP),
+        (6, PROTOCOL_DIAMETER, 211, 0, False, ACTION_MSISDN_TBCD),
+    ))
+    diameter = model.diameter_message(272, 4, 1, 1, [model.diameter_avp(210, data, 41234),
+                                                      model.diameter_avp(211, data)])
+    summary = model.decode(diameter, 0, table).summary
+    assert (summary >> 64) & 0xFFFFFFFF == 0x0A010203
+    assert summary & 0b11_1000 == 0b01_1000
+
+    vsa = model.radius_vsa(41234, [model.radius_sub_attribute(210, data)])
+    radius = model.radius_message(4, 1, [model.radius_attribute(211, data), vsa])
+    summary = model.decode(radius, 0x10000, table).summary
+    assert summary >> 96 == model.crc32(data)
+    assert summary & 0b11_1000 == 0b10_0000
+
+
 # ---------------------------------------------------------------------------
 # Transaction table
 # ---------------------------------------------------------------------------

@@ -90,12 +90,11 @@ module avp_tb;
   logic [31:0]  ahb_hrdata;
   logic         irq;
   logic         scan_en;
-  logic         test_mode;
+  logic         test_mode = 1'b0;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
   assign scan_en = 1'b0;
-  assign test_mode = 1'b0;
   assign scan_in = 8'h00;
 
   // Inputs reach the DUT 50 ps after the bench drives them, so no edge can
@@ -836,6 +835,14 @@ module avp_tb;
                    real'(cycles) / real'(window_operations[1] - window_operations[0]));
         end
         $display("FIGURE ingress_beat_rate_pct %0.2f", beat_rate());
+
+        // Two-beat messages with at most one header each, and no late sweep
+        // at a fixed timestamp: the walker and the table keep up, so every
+        // offered beat must be taken at once.
+        if (window_accepted[1] - window_accepted[0] != window_offered[1] - window_offered[0]) begin
+          fail($sformatf("table: %0d of %0d offered beats taken, the full beat rate takes every one",
+                         window_accepted[1] - window_accepted[0], window_offered[1] - window_offered[0]));
+        end
       end
     endcase
     wait_records("end of traffic");
@@ -893,6 +900,95 @@ module avp_tb;
     end
     if (u_case.record_count < 200) begin
       note($sformatf("only %0d records in the case, FIFO fill not checked", u_case.record_count));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // ageing
+  // -------------------------------------------------------------------------
+
+  function automatic logic [7:0] key_set(logic [47:0] key);
+    return key[47:40] ^ key[39:32] ^ key[31:24] ^ key[23:16] ^ key[15:8] ^ key[7:0];
+  endfunction
+
+  // Header-only Diameter CCR whose key falls into set target.
+  task automatic send_request_to_set(logic [14:0] connection, logic [7:0] target, output logic [47:0] key);
+    logic [31:0] hop_by_hop;
+    logic [31:0] meta;
+    logic [159:0] message;
+    bit taken;
+    meta = {17'h0, connection};
+    hop_by_hop = {$urandom_range(32'hffffff), 8'h00};
+    key = {connection, 1'b0, hop_by_hop};
+    hop_by_hop[7:0] = key_set(key) ^ target;
+    key[7:0] = hop_by_hop[7:0];
+    message = {8'h01, 24'd20, 8'h80, 24'd272, 32'd4, hop_by_hop, 32'($urandom)};
+    @(posedge core_clk);
+    u_ingress.offer({1'b1, 1'b0, 1'b0, 5'd16, meta, {<<8{message[159:32]}}}, taken);
+    u_ingress.offer({1'b0, 1'b1, 1'b0, 5'd4, meta, 96'h0, {<<8{message[31:0]}}}, taken);
+    u_ingress.idle(0);
+  endtask
+
+  // The end of a clear sweep starts a new ageing sweep at set 0. The scan is
+  // stopped away from set 0 before the CLEAR and restarted with a request
+  // expired in set 0 and one in set 255, so the set 0 record must come first.
+  task automatic scan_after_clear();
+    logic [31:0] data;
+    logic [47:0] keys [2];
+    logic [7:0] sets [2];
+    int cycles;
+    $display("%0.3f ns ageing: scan order after a clear sweep", $realtime);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_core_ready("after the core reset");
+    repeat ($urandom_range(300, 100)) begin
+      @(posedge core_clk);
+    end
+    write_core(CONTROL, 32'h0);
+    write_core(TIMEOUT, 32'd2);
+    write_core(CONTROL, 32'h2);
+    cycles = 0;
+    do begin
+      read_core(STATUS, data);
+      cycles++;
+    end while (data[0] === 1'b1 && cycles < 100);
+    wait_core_ready("after the clear sweep");
+
+    sets = '{8'd0, 8'd255};
+    for (int i = 0; i < 2; i++) begin
+      send_request_to_set(15'(1000 + i), sets[i], keys[i]);
+    end
+    cycles = 0;
+    do begin
+      read_core(REQUESTS, data);
+      cycles++;
+    end while (data != 32'd2 && cycles < 100);
+    if (data != 32'd2) begin
+      fail($sformatf("REQUESTS reads %0d after two requests", data));
+    end
+    @(posedge core_clk);
+    timestamp <= timestamp + (32'd4 << 10);
+
+    u_records.captured.delete();
+    u_records.capture = 1;
+    write_core(CONTROL, 32'h1);
+    cycles = 0;
+    while (u_records.captured.size() < 2 && cycles < 4000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    u_records.capture = 0;
+    if (u_records.captured.size() != 2) begin
+      fail($sformatf("%0d records after the scan was enabled, expected two TIMEOUT records",
+                     u_records.captured.size()));
+      return;
+    end
+    for (int i = 0; i < 2; i++) begin
+      logic [255:0] record;
+      record = u_records.captured[i];
+      if (record[130:128] !== 3'd4 || record[127:80] !== keys[i]) begin
+        fail($sformatf("scan record %0d after a clear: status %0d key %h, expected TIMEOUT of key %h in set %0d",
+                       i, record[130:128], record[127:80], keys[i], sets[i]));
+      end
     end
   endtask
 
@@ -1906,6 +2002,48 @@ module avp_tb;
     check_core_reset_values($sformatf("after both resets, variant %0d", variant), MAX_MATCH_ENTRIES);
   endtask
 
+  // In capture and shift (test_mode 1) the reset pins drive the domain resets
+  // and both reset copies directly. The core domain is then in reset from the
+  // first core edge that samples core_rst_n low, and the fabric side sees it
+  // at the next fabric edge, so a core register access ends with the ERROR at
+  // once instead of waiting for the synchronised copy.
+  task automatic test_mode_resets();
+    int response;
+    logic [31:0] data;
+    longint taken;
+    bit write;
+    $display("%0.3f ns reset_all: core resets in test mode", $realtime);
+    wait_core_ready("before test mode");
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    for (int trial = 0; trial < 4; trial++) begin
+      write = (trial % 2 == 1);
+      wait_core_ready("in test mode");
+      repeat ($urandom_range(20, 1)) begin
+        @(posedge core_clk);
+      end
+      u_ahb.lock();
+      core_reset_assert();
+      @(posedge core_clk);
+      @(negedge core_clk);
+      if (in_ready !== 1'b0) begin
+        fail($sformatf("test mode: in_ready %b one core edge after core_rst_n fell, expected 0", in_ready));
+      end
+      u_ahb.issue(write, TIMEOUT, 3'd2, 32'd2222, data, response);
+      taken = u_ahb.last_done_edge - u_ahb.last_address_edge;
+      if (response != ERROR || taken != 2) begin
+        fail($sformatf("test mode: %s of TIMEOUT in core reset ended %s %0d fabric edges after its address phase",
+                       access_name(write), u_ahb.response_name(response), taken));
+      end
+      core_reset_release_after(CORE_RESET_CYCLES);
+      u_ahb.unlock();
+    end
+    wait_core_ready("after the resets in test mode");
+    u_ahb.expect_read(TIMEOUT, TIMEOUT_RESET, "TIMEOUT after core resets in test mode");
+    @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_reset_all();
     logic [31:0] data;
     int response;
@@ -1979,6 +2117,8 @@ module avp_tb;
                        offsets_missing(hit, span)));
       end
     end
+
+    test_mode_resets();
 
     // the whole case after all of it, from both resets together
     $display("%0.3f ns reset_all: whole case", $realtime);
@@ -2068,8 +2208,15 @@ module avp_tb;
   end
 
   initial begin
-    wait (tests_may_start && (run_index == 3 || run_index == 5 || run_index == 8));
+    wait (tests_may_start && (run_index == 3 || run_index == 5));
     test_plain();
+    finish_run();
+  end
+
+  initial begin
+    wait (tests_may_start && run_index == 8);  // ageing
+    test_plain();
+    scan_after_clear();
     finish_run();
   end
 

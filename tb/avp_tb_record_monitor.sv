@@ -39,6 +39,8 @@ module avp_tb_record_monitor (
   int errors = 0;
   bit checking = 1;
   bit forbid = 0;
+  bit capture = 0;
+  logic [255:0] captured [$];
   int received = 0;
   int received_since_clear = 0;
   longint cycle = 0;
@@ -170,6 +172,11 @@ module avp_tb_record_monitor (
     last_record_cycle = cycle;
     if (forbid) begin
       fail($sformatf("record while none may leave: %s", describe(record)));
+      return;
+    end
+    // records of a directed bench section, checked by the bench itself
+    if (capture) begin
+      captured.push_back(record);
       return;
     end
     if (!checking) begin
