@@ -12,6 +12,8 @@
     "rtl/avp_hdr.sv",
     "rtl/avp_match.sv",
     "rtl/avp_avw_shift.sv",
+    "rtl/avp_avw_ring.sv",
+    "rtl/avp_avw_queue.sv",
     "rtl/avp_avw.sv",
     "rtl/avp_crc.sv",
     "rtl/avp_ext.sv",

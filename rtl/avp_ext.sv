@@ -98,9 +98,16 @@ module avp_ext #(
     logic        address_event;
     logic        message_clear;
 
-    assign digest_event  = extract_valid & (extract_action == ActionDigest) & ~digest_set;
-    assign address_event = extract_valid & (extract_action >= ActionMsisdnTbcd) & (extract_action <= ActionFramedIp) & ~address_set;
+    // A request may arrive with the start beat of its message, when the
+    // flags still hold the message before.
+    logic digest_held;
+    logic address_held;
+
     assign message_clear = beat_valid & beat_start;
+    assign digest_held   = digest_set & ~message_clear;
+    assign address_held  = address_set & ~message_clear;
+    assign digest_event  = extract_valid & (extract_action == ActionDigest) & ~digest_held;
+    assign address_event = extract_valid & (extract_action >= ActionMsisdnTbcd) & (extract_action <= ActionFramedIp) & ~address_held;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -141,13 +148,13 @@ module avp_ext #(
     logic [15:0] address_end_use;
     logic [2:0]  address_action_use;
 
-    assign digest_use         = digest_set | digest_event;
-    assign digest_first_use   = digest_set ? digest_first : extract_first;
-    assign digest_end_use     = digest_set ? digest_end : extract_end;
-    assign address_use        = address_set | address_event;
-    assign address_first_use  = address_set ? address_first : extract_first;
-    assign address_end_use    = address_set ? address_end : extract_end;
-    assign address_action_use = address_set ? address_action : extract_action;
+    assign digest_use         = digest_held | digest_event;
+    assign digest_first_use   = digest_held ? digest_first : extract_first;
+    assign digest_end_use     = digest_held ? digest_end : extract_end;
+    assign address_use        = address_held | address_event;
+    assign address_first_use  = address_held ? address_first : extract_first;
+    assign address_end_use    = address_held ? address_end : extract_end;
+    assign address_action_use = address_held ? address_action : extract_action;
 
     // -----------------------------------------------------------------------
     // Digest chunk aligned to the end of the data
