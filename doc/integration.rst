@@ -88,8 +88,9 @@ fifteen macros.
 6 Hand-off views
 ================
 
-``make handoff`` builds the views below from the block's routed database into
-``build/handoff/``. None of them is committed.
+The views below are to be built from the block's routed database into
+``build/handoff/``. None of them is committed. The Makefile has no target for
+them yet, so none has been delivered.
 
 ============  =============================  ==============================================================
 View          File                           Content
@@ -146,14 +147,17 @@ in the AVP Slice Specification, section 8.3.
 
 The table latency runs from the edge at which a key is registered at the table
 to the key macro write that records its hit, miss or delete. The latency bench
-measures it in simulation, checked against the reference model. The results are
+(``tests/latency/run.sh``) replays the table run, observes the table's pipeline
+and compares every operation with the fixed latency of the design. Its result is
 listed below.
 
-==================================  =====  =====  ===================
-Operation                           Limit  Plan   Measured
-==================================  =====  =====  ===================
-request that misses (insert)        6      4      not measured yet
-request that hits (replace)         6      4      not measured yet
-answer that hits (delete)           6      4      not measured yet
-scan visit that retires a way       6      4      not measured yet
-==================================  =====  =====  ===================
+===========================================  =====  =====  ========================
+Operations                                   Limit  Plan   Measured
+===========================================  =====  =====  ========================
+every operation with a key write (6,414)     6      4      4 cycles, all of them
+operations without a key write (720)         none   none   not applicable
+===========================================  =====  =====  ========================
+
+The operations without a key write are answers that miss and scan visits that
+find nothing expired. The bench does not separate inserts, replacements and
+deletes in its count.

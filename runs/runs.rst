@@ -1,0 +1,125 @@
+#############################
+AVP Slice Implementation Runs
+#############################
+
+=============
+1 Run table
+=============
+
+Every flow run of the full design is listed below, oldest first. Slack is at the
+SS corner for setup and the FF corner for hold, in the func mode, with OCV and
+the specification's uncertainty. Before the clock tree the clocks are ideal, so
+hold figures there only show the work left for the tree stage. Area counts the
+standard cells without taps. A dash means that the stage was not reached.
+
+===  ==========  =========  ========  ========  =========  ========  ===  ==========  =========
+Run  RTL commit  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  ==========  =========  ========  ========  =========  ========  ===  ==========  =========
+P1   draft       placement  -447.1    -22,802   -11.5      --        --   6,994       section 2
+P2   draft       placement  -254.7    -38,586   -11.6      --        --   7,354       section 2
+P3   draft       placement  -23.7     -246      -11.6      --        --   7,362       section 2
+===  ==========  =========  ========  ========  =========  ========  ===  ==========  =========
+
+P1 and P2 placed without setup repair. P3 is P2's netlist with ``repair_timing``
+in the placement stage. The netlists of P1 to P3 came from RTL in the working
+tree while the units were being written, close to commit 9ead0e0, so they
+cannot be rebuilt exactly. Later runs name the commit that they were built from.
+
+=================================
+2 Placement of the first netlists
+=================================
+
+The first placed runs showed two long paths, in the walker's offset loop and in
+the register read-back. Their worst paths in P2 read as follows (slow corner,
+func mode).
+
+::
+
+  Startpoint: u_avw/key_code[24]$_DFF_P_
+  Endpoint: u_avw/key_code[7]$_DFF_P_
+     2  142.61  142.61 ^ u_avw/key_code[24]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     1  117.61  260.22 v u_avw/_14524_/Y (INVx1_ASAP7_75t_R)
+    11   49.49  309.71 v u_avw/u_match/place26587/Y (BUFx6f_ASAP7_75t_L)
+     1   58.15  417.81 ^ u_avw/u_match/_16114_/Y (XOR2x2_ASAP7_75t_R)
+     1   86.99  549.99 ^ u_avw/u_match/_16135_/Y (AND5x1_ASAP7_75t_R)
+     1   40.82  670.64 ^ u_avw/u_match/_18464_/Y (OR4x2_ASAP7_75t_SL)
+    35   84.05  984.94 v u_avw/place24175/Y (BUFx5_ASAP7_75t_L)
+                1138.06   data arrival time
+               -254.66   slack (VIOLATED)
+
+The path is the descend decision inside the walker's one-cycle offset loop. The
+registered match key fans out to the comparators of all 32 entries, the
+descend bits are ORed, and the result selects the next header position and the
+next key. The scan flop's inverted output adds an inverter with a large load at
+the start. The loop is the specification's (the review finding DR-1 places the
+descend compare inside it), so the loop itself stays.
+
+Setup repair was added to the placement stage (P3). It sized and buffered the
+fan-out tree and took the worst slack from -254.7 ps to -23.7 ps with 46 failing
+endpoints, inside the 5% of the period (47 ps) that the placement target
+allows. The register read-back path (``u_reg.u_core`` read index to
+``core_rdata``) went from -24.5 ps to -6.8 ps in the same step.
+
+P3's other figures are listed below.
+
+===================================  ===============================
+Figure                               P3
+===================================  ===============================
+die (bounding box of the L)          266.54 x 177.66 um
+notch                                133.27 x 88.83 um
+rows of the L                        34,561 um2
+utilization over the L, after scan   51.81%
+cell density, west arm / south arm   36.6% / 37.2%
+standard cells placed                50,648
+SLVT share of cells                  20.8%
+scan chains (core 0 to 6, fabric 7)  1,196 / 1,196 / 1,195 x 5 / 196
+===================================  ===============================
+
+The placed layout of P3 is ``p3_placed.png``. Not checked in these runs: the
+clock tree, routing and any corner but SS for setup.
+
+===================================
+3 Cell count and ``MATCH_ENTRIES``
+===================================
+
+The specification sets ``MATCH_ENTRIES`` after the first synthesis to the value
+between 16 and 48 that comes nearest 50,000 cells. The synthesis counts, with
+the fifteen macros included, are listed below.
+
+=========================================  ======  =============  =================================
+Netlist                                    Cells   Match table    Nearest 50,000
+=========================================  ======  =============  =================================
+first synthesis, first walker              47,388  10,523 (32)    40 entries
+walker with the beat ring, commit f2ef3cc  60,175  10,525 (32)    16 entries (about 54,900 cells)
+=========================================  ======  =============  =================================
+
+The match table costs about 329 cells an entry. The walker grew by about 10,000
+cells between the two netlists (the four-beat ring and the two header shifters
+that keep one header or one beat a cycle), so the first count no longer sizes
+the design. On commit f2ef3cc 16 entries come nearest 50,000. The parameter
+still stands at the planned 32 because the bench cases write and test all 32
+entries, and they have not yet been regenerated for 16. This is listed as an
+open item (``match_entries`` in ``signoff/pending``).
+
+=============================
+4 Bench race under Verilator
+=============================
+
+The first whole bench run passed only the table run. The AHB run read back 0
+from a register just written.
+
+::
+
+  3213.373 ns ERROR [ahb] SCRATCH at 004 reads 00000000, expected a5a55a5a (mask ffffffff)
+
+A trace of the register block showed that its transfer decode saw each address
+phase one cycle late, while the AHB pins showed it on time. The bench drove its
+inputs with non-blocking assignments at the rising edge, and under
+``--timing`` Verilator let the DUT's flops sample some of those new values at
+the same edge. The bench now drives every DUT input through a 50 ps delay, so
+no edge can see a value that changes at that edge. With that change eleven of
+twelve runs passed. The twelfth (reset_core) expected a message offered while
+the pin reset was low to survive, but the reset acts only after its
+synchroniser and discards beats taken in those cycles, as the interface
+specification now states. The bench waits for ``in_ready`` to fall before it
+offers that message.
