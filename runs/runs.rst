@@ -123,3 +123,50 @@ the pin reset was low to survive, but the reset acts only after its
 synchroniser and discards beats taken in those cycles, as the interface
 specification now states. The bench waits for ``in_ready`` to fall before it
 offers that message.
+
+==========================================
+5 Walker throughput on the sustained load
+==========================================
+
+The workload run measured 87.88 beats per 100 cycles against the goal of 100.
+The ingress buffer held 112 to 127 of its 128 beats in 282 of 289 samples, so
+the limit lay behind it. A count of the walker's cycles in the workload gave the
+split below.
+
+========================================  ======
+Walker cycles in the workload             Count
+========================================  ======
+message start                             1,793
+header taken and beat consumed            15,367
+beat moved without a header               13,568
+header taken, no beat consumed            4,275
+no beat waiting                           1,616
+========================================  ======
+
+The 4,275 cycles that took a header but moved no beat (2.38 a message) were
+never made up, because the walker passed at most one beat a cycle through a
+four-beat window. Commit f2ef3cc (whose message describes the change only
+loosely) gives the walker an eight-slot beat ring (``avp_avw_ring``) with a
+four-beat read window, so it can pass up to three beats a cycle and two a cycle
+on long skips, a skip shifter over four beats, entry into the next message
+merged with the take of the last header, and a queue of extract requests
+(``avp_avw_queue``) that waits for the extractor's beat stream to reach its
+message.
+
+==========================================  ======  ======
+Bench figure                                Before  After
+==========================================  ======  ======
+workload, ``ingress_beat_rate_pct``         87.88   100.00
+walker, the case before commit 67c695f      84.68   99.11
+walker, the case of commit 67c695f          79.75   84.71
+table, ``table_op_interval_cycles``         2.00    2.00
+==========================================  ======  ======
+
+The walker case of commit 67c695f adds short messages. After its header-dense
+RADIUS section the ingress buffer stays full, its 32-entry message queue stalls
+the source during the short messages that follow, and the bench's window stays
+open across them. Over that window the headers divided by the sum of the larger
+of beats and headers per message is 82.87%. The figure is therefore bounded by
+the case, and the walker's cycles per message never exceed the larger of its
+beats and headers there. The walker cost about 8,800 cells and 650 flops.
+Its unplaced timing estimate after sizing is 88 ps of slack at SS.

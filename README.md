@@ -31,7 +31,7 @@ P3 (placement, see [runs/runs.rst](runs/runs.rst)).
 | Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on every operation | `tests/latency/run.sh`, f2ef3cc | closed in simulation |
 | Ingress beat rate, sustained workload | >= 100% | 100.00% | bench run workload, f2ef3cc | closed |
 | Table operations | one every 2 cycles | 2.00 cycles | bench run table, f2ef3cc | closed |
-| AVP headers | one a cycle | 84.71 per 100 walker cycles | bench run walker, f2ef3cc | open |
+| AVP headers | one a cycle | 84.71 per 100 cycles; the case itself bounds it near 83 (runs/runs.rst, section 5) | bench run walker, f2ef3cc | open: the run's window needs a header-bound stretch |
 | Cells | about 50,000 | 60,175 after synthesis (15 macros included) | synthesis of f2ef3cc | open: `MATCH_ENTRIES` not yet resized |
 | Macros | 15, all 256x64 for the tables | 2 x 128x64, 12 x 256x64, 1 x 64x256; 10,544.8 um2 | run P3 | closed |
 | Utilization over the L | 52% | 51.81% | run P3 | closed |
