@@ -197,7 +197,7 @@ Register                  Bits     Field               Access  Reset  Meaning
 ``INT_STATUS``            2        ``EVICTED``         RW1C    0      an EVICTED or REPLACED record was made
 ``INT_STATUS``            3        ``CLEAR_DONE``      RW1C    0      a clear sweep ended
 ``INT_ENABLE``            3:0      as ``INT_STATUS``   RW      0      enables of the ``INT_STATUS`` bits
-``MATCH_WRITE``           21:16    ``INDEX``           WO             entry to write, ignored from ``MATCH_ENTRIES`` up
+``MATCH_WRITE``           21:16    ``INDEX``           WO             entry to write, ignored from ``MATCH_ENTRIES`` (16) up
 ``MATCH_WRITE``           8        ``VALID``           WO             entry in use
 ``MATCH_WRITE``           7        ``PROTOCOL``        WO             0 Diameter, 1 RADIUS
 ``MATCH_WRITE``           6        ``DESCEND``         WO             enter a matching Diameter AVP
@@ -214,7 +214,7 @@ Register                  Bits     Field               Access  Reset  Meaning
 A ``MATCH_WRITE`` commits the staged ``MATCH_CODE`` and ``MATCH_VENDOR`` with its
 own fields as one entry. The actions and the match rules are given in the AVP
 Slice Specification, section 7. The readback registers read 0 when
-``MATCH_SELECT`` is ``MATCH_ENTRIES`` or above. The code, vendor, protocol,
+``MATCH_SELECT`` is ``MATCH_ENTRIES`` (16) or above. The code, vendor, protocol,
 descend and action of an entry are undefined until it is first written.
 
 ==========================

@@ -37,9 +37,11 @@ Registers          ``u_reg``   AHB-Lite slave, handshake, counters, interrupt   
 =================  ==========  ==============================================================  ======
 
 The number of match entries, ``MATCH_ENTRIES``, is a parameter of ``avp_slice``
-and ``avp_avw``. It is 32 in the plan and may lie between 16 and 48. It is fixed
-after the first synthesis at the value that comes nearest 50,000 cells, and the
-top's default is that value.
+and ``avp_avw``. It may lie between 16 and 48 and is set to the value that comes
+nearest 50,000 cells after synthesis. The synthesis gave 60,175 cells at 32
+entries, about 329 cells an entry, so the top's default is 16 entries, which
+gives about 54,900 cells. The entries are numbered 0 to 15, and a write to an
+index of 16 or above is ignored.
 
 ========
 2 Clocks
@@ -335,8 +337,8 @@ these length rules, whatever the bytes beyond the end hold.
 7 Match table and actions
 =============================
 
-The match table holds ``MATCH_ENTRIES`` entries in flops, each behind its own
-clock gate. The fields of an entry are listed below. Only the valid bits are
+The match table holds ``MATCH_ENTRIES`` entries (16) in flops, each behind its
+own clock gate. The fields of an entry are listed below. Only the valid bits are
 reset.
 
 ============  =====  ======================================================
@@ -955,9 +957,10 @@ Run                Content                                                      
                    the activity for power
 ``walker``         many small items, nesting that closes several levels on one byte          ``walker_header_rate_pct``
                    (Subscription-Id 443 with 444 and 450, 456 > 446 > 421), VSAs, a RADIUS
-                   header that reads as a Diameter header
-``table``          back-to-back 20-byte messages for 10,000 cycles or more                   ``table_op_interval_cycles``, 2,
-                                                                                             and ``ingress_beat_rate_pct``
+                   header that reads as a Diameter header, match writes to indices 16,
+                   47, 48 and 63 that are ignored
+``table``          back-to-back 20-byte messages for 10,000 cycles or more, every match      ``table_op_interval_cycles``, 2,
+                   entry tried with an item of its own protocol and one of the other         and ``ingress_beat_rate_pct``
 ``collide``        same-set operations at distances 2, 4, 6 and more, retransmission,
                    RADIUS identifier reuse, eviction then the evicted key's answer, both
                    peers with one hop-by-hop ID

@@ -261,21 +261,21 @@ STANDARD_ENTRIES = (
 )
 
 WALKER_ENTRIES = (
-    (16, D, AVP_SUBSCRIPTION_ID, 0, True, ACTION_NONE),
-    (17, D, AVP_SUBSCRIPTION_ID_DATA, 0, False, ACTION_DIGEST),
-    (18, D, AVP_MULTIPLE_SERVICES_CREDIT_CONTROL, 0, True, ACTION_NONE),
-    (19, D, AVP_USED_SERVICE_UNIT, 0, True, ACTION_NONE),
-    (20, D, AVP_CC_TOTAL_OCTETS, 0, False, ACTION_DIGEST),
-    (21, D, AVP_MSISDN, VENDOR_3GPP, False, ACTION_MSISDN_TBCD),
-    (22, D, AVP_SUBSCRIPTION_DATA, VENDOR_3GPP, True, ACTION_NONE),
-    (23, D, AVP_APN_CONFIGURATION_PROFILE, VENDOR_3GPP, True, ACTION_NONE),
-    (24, D, AVP_APN_CONFIGURATION, VENDOR_3GPP, True, ACTION_NONE),
-    (25, D, AVP_EPS_SUBSCRIBED_QOS_PROFILE, VENDOR_3GPP, True, ACTION_NONE),
-    (26, R, VSA_IMSI, VENDOR_3GPP, False, ACTION_DIGEST),
-    (28, R, ATTR_USER_NAME, 0, False, ACTION_DIGEST),
-    (29, R, ATTR_CALLING_STATION_ID, 0, False, ACTION_MSISDN_ASCII),
-    (30, R, ATTR_CALLING_STATION_ID, 0, False, ACTION_FRAMED_IP),
-    (27, D, AVP_SERVICE_INFORMATION, VENDOR_3GPP, False, ACTION_DIGEST),
+    (0, D, AVP_SUBSCRIPTION_ID, 0, True, ACTION_NONE),
+    (1, D, AVP_SUBSCRIPTION_ID_DATA, 0, False, ACTION_DIGEST),
+    (2, D, AVP_MULTIPLE_SERVICES_CREDIT_CONTROL, 0, True, ACTION_NONE),
+    (3, D, AVP_USED_SERVICE_UNIT, 0, True, ACTION_NONE),
+    (4, D, AVP_CC_TOTAL_OCTETS, 0, False, ACTION_DIGEST),
+    (5, D, AVP_MSISDN, VENDOR_3GPP, False, ACTION_MSISDN_TBCD),
+    (6, D, AVP_SUBSCRIPTION_DATA, VENDOR_3GPP, True, ACTION_NONE),
+    (7, D, AVP_APN_CONFIGURATION_PROFILE, VENDOR_3GPP, True, ACTION_NONE),
+    (8, D, AVP_APN_CONFIGURATION, VENDOR_3GPP, True, ACTION_NONE),
+    (9, D, AVP_EPS_SUBSCRIBED_QOS_PROFILE, VENDOR_3GPP, True, ACTION_NONE),
+    (10, R, VSA_IMSI, VENDOR_3GPP, False, ACTION_DIGEST),
+    (12, R, ATTR_USER_NAME, 0, False, ACTION_DIGEST),
+    (13, R, ATTR_CALLING_STATION_ID, 0, False, ACTION_MSISDN_ASCII),
+    (14, R, ATTR_CALLING_STATION_ID, 0, False, ACTION_FRAMED_IP),
+    (11, D, AVP_SERVICE_INFORMATION, VENDOR_3GPP, False, ACTION_DIGEST),
 )
 
 UPDATE_BASE_ENTRIES = (
@@ -956,20 +956,18 @@ def filler(length):
 
 def walker():
     case = Case("walker", 102, timestamp=0x0B000000)
-    sweep = sweep_entries(range(16))
-    case.entries(sweep)
     case.entries(WALKER_ENTRIES)
 
-    # entry 31 takes the code and vendor still staged for entry 27
+    # entry 15 takes the code and vendor still staged for entry 11
     control = model.match_control(True, D, True, ACTION_NONE)
-    case.write(REG_MATCH_WRITE, model.match_write_word(31, control))
+    case.write(REG_MATCH_WRITE, model.match_write_word(model.MATCH_ENTRIES - 1, control))
 
-    # indices above every entry count are ignored
+    # indices from the entry count up are ignored
     control = model.match_control(True, D, False, ACTION_MSISDN_ASCII)
     case.write(REG_MATCH_CODE, AVP_ORIGIN_HOST)
     case.write(REG_MATCH_VENDOR, 0)
-    case.write(REG_MATCH_WRITE, model.match_write_word(48, control))
-    case.write(REG_MATCH_WRITE, model.match_write_word(63, control))
+    for index in (model.MATCH_ENTRIES, 47, 48, 63):
+        case.write(REG_MATCH_WRITE, model.match_write_word(index, control))
     case.write(REG_TIMEOUT, 4096)
 
     rng = case.random
@@ -1194,11 +1192,6 @@ def walker():
                           radius_attribute(ATTR_CALLING_STATION_ID, person.msisdn[:length].encode())]
             send_pair(radius_pair(network.radius_access[0], ACCESS_REQUEST, attributes + following,
                                   ACCESS_REJECT, []))
-
-    # every low entry decides for its own protocol only
-    case.protocol_sweep(sweep, lambda avps: send_pair(ccr(avps)),
-                        lambda attributes: send_pair(radius_pair(network.radius_access[0], ACCESS_REQUEST,
-                                                                 attributes, ACCESS_REJECT, [])))
     return case
 
 
@@ -1208,7 +1201,10 @@ def walker():
 
 def table():
     case = Case("table", 103, timestamp=0x0C000000)
-    standard_config(case)
+    sweep = sweep_entries(range(model.MATCH_ENTRIES))
+    case.entries(sweep)
+    case.write(REG_TIMEOUT, 4096)
+    case.write(REG_CONTROL, model.CONTROL_SCAN_ENABLE)
     rng = case.random
     short = ShortTraffic(case, [rng.randrange(1, 0x8000) for _ in range(6)])
     radius_connections = [rng.randrange(1, 0x8000) for _ in range(2)]
@@ -1274,6 +1270,21 @@ def table():
             send_request(case, transaction)
             pending.append(transaction)
         messages += 1
+
+    # every entry decides for its own protocol only
+    network = Network(rng, gy=1, s6a=0, radius_access=1, radius_accounting=0)
+
+    def diameter(avps):
+        transaction = diameter_pair(network.gy[0], CMD_CREDIT_CONTROL, APP_CREDIT_CONTROL, avps, [])
+        send_request(case, transaction)
+        send_answer(case, transaction)
+
+    def radius(attributes):
+        transaction = radius_pair(network.radius_access[0], ACCESS_REQUEST, attributes, ACCESS_REJECT, [])
+        send_request(case, transaction)
+        send_answer(case, transaction)
+
+    case.protocol_sweep(sweep, diameter, radius)
     return case
 
 
@@ -1726,7 +1737,7 @@ def ahb():
 
 def match_update():
     case = Case("match_update", 108, timestamp=0x30000000)
-    sweep = sweep_entries(range(16, model.MATCH_ENTRIES))
+    sweep = sweep_entries(range(10, model.MATCH_ENTRIES))
     case.entries(UPDATE_BASE_ENTRIES)
     case.entries(UPDATE_FIRST)
     case.entries(sweep)
@@ -1768,7 +1779,7 @@ def match_update():
     while pending:
         send_answer(case, pending.pop(0))
 
-    # every high entry decides for its own protocol only, while being rewritten
+    # every entry above 9 decides for its own protocol only, while 7 and 9 are rewritten
     gy = network.gy[0]
 
     def diameter(avps):

@@ -225,6 +225,18 @@ def test_protocol_decides_between_entries():
     assert summary & 0b11_1000 == 0b10_0000
 
 
+def test_writes_from_the_entry_count_up_are_ignored():
+    assert model.MATCH_ENTRIES == 16
+    table = match_table((
+        (15, PROTOCOL_DIAMETER, 264, 0, False, ACTION_DIGEST),
+        (16, PROTOCOL_DIAMETER, 263, 0, False, ACTION_DIGEST),
+        (47, PROTOCOL_DIAMETER, 263, 0, False, ACTION_DIGEST),
+        (63, PROTOCOL_DIAMETER, 263, 0, False, ACTION_DIGEST),
+    ))
+    assert len(table.entries) == 16
+    assert table.lookup(PROTOCOL_DIAMETER, 264, 0) == (ACTION_DIGEST, False)
+    assert table.lookup(PROTOCOL_DIAMETER, 263, 0) == (ACTION_NONE, False)
+
 # ---------------------------------------------------------------------------
 # Transaction table
 # ---------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module avp_slice #(
-  parameter int MATCH_ENTRIES = 32
+  parameter int MATCH_ENTRIES = 16
 ) (
   // clocks and resets
   input  logic         core_clk,
