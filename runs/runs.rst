@@ -18,6 +18,7 @@ Run  RTL commit  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (
 P1   draft       placement  -447.1    -22,802   -11.5      --        --   6,994       section 2
 P2   draft       placement  -254.7    -38,586   -11.6      --        --   7,354       section 2
 P3   draft       placement  -23.7     -246      -11.6      --        --   7,362       section 2
+P4   522b011     placement  -6.2      -115      -11.8      --        --   7,632       section 6
 ===  ==========  =========  ========  ========  =========  ========  ===  ==========  =========
 
 P1 and P2 placed without setup repair. P3 is P2's netlist with ``repair_timing``
@@ -94,12 +95,13 @@ walker with the beat ring, commit f2ef3cc  60,175  10,525 (32)    16 entries (ab
 =========================================  ======  =============  =================================
 
 The match table costs about 329 cells an entry. The walker grew by about 10,000
-cells between the two netlists (the four-beat ring and the two header shifters
-that keep one header or one beat a cycle), so the first count no longer sizes
-the design. On commit f2ef3cc 16 entries come nearest 50,000. The parameter
-still stands at the planned 32 because the bench cases write and test all 32
-entries, and they have not yet been regenerated for 16. This is listed as an
-open item (``match_entries`` in ``signoff/pending``).
+cells between the two netlists (the beat ring and the two header shifters that
+keep one header or one beat a cycle), so the first count no longer sizes the
+design. On commit f2ef3cc, 16 entries come nearest 50,000, and commit 522b011
+sets the top's default to 16. The cases were regenerated to use entries 0 to 15,
+and writes to indices 16, 47, 48 and 63 must be ignored. All twelve bench runs
+and the mutant check pass at 16 entries. The synthesis and placement of that
+netlist are run P4 (section 6).
 
 =============================
 4 Bench race under Verilator
@@ -170,3 +172,49 @@ of beats and headers per message is 82.87%. The figure is therefore bounded by
 the case, and the walker's cycles per message never exceed the larger of its
 beats and headers there. The walker cost about 8,800 cells and 650 flops.
 Its unplaced timing estimate after sizing is 88 ps of slack at SS.
+
+===================================
+6 Placement of commit 522b011 (P4)
+===================================
+
+P4 is the first run of a committed netlist, the walker with the beat ring and
+16 match entries, made by ``bash .ci/run`` in a fresh clone. Synthesis gave
+55,350 cells with the fifteen macros. Setup repair in the placement stage left
+46 endpoints short, the worst by 6.2 ps, all in the walker's loop from the
+registered match key through the descend compare to the remaining-length
+register.
+
+::
+
+  Startpoint: u_avw/key_code[24]$_DFF_P_
+  Endpoint: u_avw/remaining_less[6]$_DFFE_PP_
+     2   67.84   67.84 ^ u_avw/key_code[24]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     1   86.05  257.15 ^ u_avw/u_match/_8365_/Y (XOR2x2_ASAP7_75t_SL)
+     1   30.32  471.47 ^ u_avw/u_match/_9199_/Y (OR4x2_ASAP7_75t_SL)
+     2   69.81  631.65 v u_avw/_5302_/Y (OR4x1_ASAP7_75t_SL)
+    16   27.07  776.47 ^ u_avw/place26334/Y (BUFx12f_ASAP7_75t_SL)
+          0.02  895.50 v u_avw/remaining_less[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                 -6.18   slack (VIOLATED)
+
+The figures of P4 are listed below.
+
+===================================  =======================
+Figure                               P4
+===================================  =======================
+die (bounding box of the L)          268.06 x 178.74 um
+rows of the L                        34,974 um2
+utilization over the L, after scan   51.97%
+cell density, west arm / south arm   38.4% / 37.2%
+standard cells placed                53,973
+SLVT share of cells                  22.9%
+scan chains (core 0 to 6, fabric 7)  1,125 / 1,124 x 6 / 196
+core setup WNS / TNS at SS           -6.2 ps / -115 ps
+core hold WNS at FF, ideal clocks    -11.8 ps
+fabric setup / hold                  met / -4.3 ps
+===================================  =======================
+
+The step times were: synthesis 130 s, floorplan 18 s, power grid 67 s, scan 15 s,
+placement 751 s and reports 82 s, about 18 minutes. The whole CI script took
+about 20 minutes and passed its seven steps. The placed layout is
+``p4_placed.png``. Not checked in this run: the clock tree, routing, extracted
+timing and any corner but SS for setup.

@@ -11,38 +11,38 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the chip integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed layout, run P3](runs/p3_placed.png)
+![Placed layout, run P4](runs/p4_placed.png)
 
-The picture shows run P3 at global placement: the L outline with the notch
+The picture shows run P4 at global placement: the L outline with the notch
 (grey) for the reassembler, the macros (dark) and the cells coloured by unit.
 
 ## Status
 
 The block is **not signed off**. It is placed on the L with the real clock and
 has not been through the clock tree, routing or GDS. What is closed and what is
-open is listed below. The figures come from commit f2ef3cc (bench) and from run
-P3 (placement, see [runs/runs.rst](runs/runs.rst)).
+open is listed below. The figures come from commit 522b011: the bench and
+latency runs of `.ci/run` and run P4 (placement, see [runs/runs.rst](runs/runs.rst)).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 0.94 ns, WNS >= 0 | -23.7 ps at placement, ideal clocks | run P3 | open: not routed |
-| Hold at FF | >= 0 | -11.6 ps before the clock tree | run P3 | open: repaired after the tree |
-| Fabric clock | 2.0 ns | met at placement | run P3 | open: not routed |
-| Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on every operation | `tests/latency/run.sh`, f2ef3cc | closed in simulation |
-| Ingress beat rate, sustained workload | >= 100% | 100.00% | bench run workload, f2ef3cc | closed |
-| Table operations | one every 2 cycles | 2.00 cycles | bench run table, f2ef3cc | closed |
-| AVP headers | one a cycle | 84.71 per 100 cycles; the case itself bounds it near 83 (runs/runs.rst, section 5) | bench run walker, f2ef3cc | open: the run's window needs a header-bound stretch |
-| Cells | about 50,000 | 60,175 after synthesis (15 macros included) | synthesis of f2ef3cc | open: `MATCH_ENTRIES` not yet resized |
-| Macros | 15, all 256x64 for the tables | 2 x 128x64, 12 x 256x64, 1 x 64x256; 10,544.8 um2 | run P3 | closed |
-| Utilization over the L | 52% | 51.81% | run P3 | closed |
-| SLVT share | <= 35% of cells | 20.8% | run P3 | closed at placement |
-| Outline | L, bounding box 3:2, NE quarter cut out | 266.54 x 177.66 um, notch 133.27 x 88.83 um | run P3 | closed at placement |
-| Pin edges, layers | ingress on the notch edge, records west, AHB south; M1 to M7 | all pins on their edges | `make check-floorplan`, run P3 | closed at placement |
+| Core clock at SS, 0.63 V, 100 C, OCV | 0.94 ns, WNS >= 0 | -6.2 ps at placement, ideal clocks | run P4 | open: not routed |
+| Hold at FF | >= 0 | -11.8 ps before the clock tree | run P4 | open: repaired after the tree |
+| Fabric clock | 2.0 ns | setup met at placement | run P4 | open: not routed |
+| Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on every operation | `tests/latency/run.sh`, 522b011 | closed in simulation |
+| Ingress beat rate, sustained workload | >= 100% | 100.00% | bench run workload, 522b011 | closed |
+| Table operations | one every 2 cycles | 2.00 cycles | bench run table, 522b011 | closed |
+| AVP headers | one a cycle | 86.47 per 100 cycles; the case's window bounds it (runs/runs.rst, section 5) | bench run walker, 522b011 | open: the run's window needs a header-bound stretch |
+| Cells | about 50,000 | 55,350 after synthesis with 16 match entries, the nearest to 50,000 (15 macros included) | run P4 | closed: `MATCH_ENTRIES` = 16 |
+| Macros | 15, all 256x64 for the tables | 2 x 128x64, 12 x 256x64, 1 x 64x256; 10,544.8 um2 | run P4 | closed |
+| Utilization over the L | 52% | 51.97% | run P4 | closed |
+| SLVT share | <= 35% of cells | 22.9% | run P4 | closed at placement |
+| Outline | L, bounding box 3:2, NE quarter cut out | 268.06 x 178.74 um, notch a quarter of it | run P4 | closed at placement |
+| Pin edges, layers | ingress on the notch edge, records west, AHB south; M1 to M7 | all pins on their edges | `make check-floorplan`, run P4 | closed at placement |
 | Static IR drop | 2% per rail, 4 mW a macro | not measured | | open |
-| Scan | 8 chains, 7 core balanced, 1 fabric | 1,196 / 1,196 / 1,195 x 5 / 196 | run P3 | chains stitched; shift simulation not written |
+| Scan | 8 chains, 7 core balanced, 1 fabric | 1,125 / 1,124 x 6 / 196 | run P4 | chains stitched; shift simulation not written |
 
-The sign-off command `signoff` passes lock, design, bench and mutants (30 of 30
-and 20 of 20 caught) in CI, and the early check (lock, placement taps, sdc,
+The sign-off command `signoff` passes lock, design, bench and mutants in CI
+(two control-logic survivors in the walker still wait for a better test), and the early check (lock, placement taps, sdc,
 constrained, exceptions) on the placed database. Every check that needs the
 routed database is listed in [signoff/pending](signoff/pending) with its reason.
 Not written yet: the scan shift simulation through every chain, the four-state
