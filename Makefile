@@ -89,3 +89,41 @@ ci-place: report check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and stream-out
+# ---------------------------------------------------------------------------
+
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/avp_slice/base
+
+.PHONY: cts route gds signoff
+
+cts: place
+	$(call stage,cts,$(BUILD)/5_place.odb $(SETTINGS) flow/scripts/cts.tcl flow/scripts/clock_report.tcl,$(BUILD)/5_cts.odb,\
+	  $(call openroad,cts) && $(call openroad,clock_report,CLOCK_REPORT_STAGE=5_cts))
+	@cat $(BUILD)/reports/clocks_5_cts.txt
+
+# Stops when global routing leaves any overflow
+route: cts
+	$(call stage,route,$(BUILD)/5_cts.odb $(SETTINGS) flow/scripts/route.tcl flow/scripts/clock_report.tcl,$(BUILD)/final.odb,\
+	  $(call openroad,route) && $(call openroad,clock_report,CLOCK_REPORT_STAGE=6_route))
+	@cat $(BUILD)/reports/clocks_6_route.txt
+
+# The platform's layer map and KLayout stream the DEF with the cells' layouts;
+# the SRAMs have only their LEF abstracts, which GDS_ALLOW_EMPTY accepts
+gds: route
+	$(call stage,gds,$(BUILD)/final.odb flow/config.mk flow/scripts/gds.tcl,$(BUILD)/final.gds,\
+	  $(call openroad,gds) && \
+	  $(ORFS) do-klayout_tech do-klayout do-gds-merged && \
+	  cp $(ORFS_RESULTS)/6_1_merged.gds $(BUILD)/final.gds)
+
+# Every stage from the checkout to GDS, then the sign-off command and the
+# project's own checks. It takes hours and runs outside CI.
+SIGNOFF_OUT   ?= build/signoff/avp_slice
+SIGNOFF_CORES ?= 6
+
+signoff: gds
+	status=0; \
+	signoff run signoff/avp_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status

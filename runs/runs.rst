@@ -19,6 +19,7 @@ P1   draft       placement  -447.1    -22,802   -11.5      --        --   6,994 
 P2   draft       placement  -254.7    -38,586   -11.6      --        --   7,354       section 2
 P3   draft       placement  -23.7     -246      -11.6      --        --   7,362       section 2
 P4   522b011     placement  -6.2      -115      -11.8      --        --   7,632       section 6
+R1   draft       route      -99.5     -11,700   -6.9       0         0    not read    section 7
 ===  ==========  =========  ========  ========  =========  ========  ===  ==========  =========
 
 P1 and P2 placed without setup repair. P3 is P2's netlist with ``repair_timing``
@@ -218,3 +219,48 @@ placement 751 s and reports 82 s, about 18 minutes. The whole CI script took
 about 20 minutes and passed its seven steps. The placed layout is
 ``p4_placed.png``. Not checked in this run: the clock tree, routing, extracted
 timing and any corner but SS for setup.
+
+==========================================
+7 First clock tree and route (R1)
+==========================================
+
+R1 took P3's placed database (a draft netlist with 32 match entries) through
+the new stages ``cts``, ``route`` and ``gds``, to prove them. The clock tree
+takes the fifteen SRAM clock pins off before the tree is built, estimates clock
+wires on M5, and gives each SRAM its own leaf buffer on the register tree.
+
+====================================  ==================  ===================
+Point                                 Setup at SS         Hold at FF
+====================================  ==================  ===================
+after the clock tree and repair       -28.9 / -505 ps     +4.8 ps
+global route, before repair           -224.6 ps           not read
+global route, after repair            -110.9 / -13.0 ns   +2.1 ps
+routed, extracted                     -99.5 / -11.7 ns    -6.9 / -67 ps
+====================================  ==================  ===================
+
+Global routing ended with no overflow (M3 at 37% at its peak) and the detailed
+router with no violation, in 2,767 s on 8 threads. The worst routed paths run
+from ``u_avw/key_vendor`` to ``key_code``, the walker's loop, and a placement
+buffer with 84 loads on the match read-back (``match_rd_index`` to
+``core_rdata``) read -225 ps at global route. Detailed routing was started
+with setup unmet only to prove the stages. The insertion delay and skew at the
+routed clock tree are listed below.
+
+================================  ========  =======  ========  =======
+Clock and sinks                   SS mean   SS skew  FF mean   FF skew
+================================  ========  =======  ========  =======
+``core_clk`` flops                337 ps    65 ps    169 ps    47 ps
+``core_clk`` SRAM clock pins      392 ps    45 ps    202 ps    33 ps
+``fabric_clk``                    161 ps    6 ps     77 ps     5 ps
+================================  ========  =======  ========  =======
+
+A whole sign-off run on R1 (a scratch configuration pointing at R1's files)
+reported these failures before the session ended: setup -99.5 ps and hold
+-6.2 ps in func, shift-mode hold of -56 ps from ``scan_in[0]``, 270 slew
+misses in ``u_txt``, an unlisted crossing between the two reset
+synchronisers and the structure of the ``fabric_rst_n`` and ``irq_core``
+synchronisers in ``crossings``, and 16 unread inputs in ``structure``. It
+passed placement, size, grid, design, equiv, lvs, parasitics, corners and
+bench. Not finished: clocks, routing, drc, power and ir. Known gaps of the
+stages: no repair after detailed routing, no hold repair in the shift mode,
+and ``scan_en`` left unbuffered at placement (the clock-tree stage buffers it).

@@ -18,8 +18,11 @@ The picture shows run P4 at global placement: the L outline with the notch
 
 ## Status
 
-The block is **not signed off**. It is placed on the L with the real clock and
-has not been through the clock tree, routing or GDS. What is closed and what is
+The block is **not signed off**. The committed design (commit 522b011) is
+placed on the L with the real clock. The clock tree, routing and GDS stages
+exist (`make cts route gds`) and were proved once on an earlier draft netlist
+(run R1): no global-route overflow and no detailed-router violation, but setup
+at -99.5 ps and hold at -6.9 ps after extraction, so timing is open. What is closed and what is
 open is listed below. The figures come from commit 522b011: the bench and
 latency runs of `.ci/run` and run P4 (placement, see [runs/runs.rst](runs/runs.rst)).
 
@@ -46,8 +49,9 @@ The sign-off command `signoff` passes lock, design, bench and mutants in CI
 constrained, exceptions) on the placed database. Every check that needs the
 routed database is listed in [signoff/pending](signoff/pending) with its reason.
 Not written yet: the scan shift simulation through every chain, the four-state
-Icarus run after reset, the clock tree, routing, GDS and hand-off stages, and the
-static IR drop figure.
+Icarus run after reset, the hand-off views, the repair after detailed routing
+and the static IR drop figure. `make signoff` builds to GDS and runs the whole
+sign-off, but has not yet been run from a clean checkout.
 
 ## Building and testing
 
@@ -59,6 +63,8 @@ platform, OpenROAD, Yosys, Verilator, KLayout and Python 3 with pytest.
 |---|---|
 | `bash .ci/run` | the test command: sign-off lock, design, bench and mutants; the flow through global placement; the early sign-off on the placed database; the floorplan and scan check; the model tests; the case check; the latency bench |
 | `make report` | synthesis, floorplan, power grid, scan, global placement and reports in `build/avp_slice/` |
+| `make gds` | then the clock tree, routing, fill and the GDS |
+| `make signoff` | everything to GDS, then the whole sign-off and the floorplan check |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/avp_slice.toml --only design,bench` | the bench on the RTL |
