@@ -148,16 +148,17 @@ in the AVP Slice Specification, section 8.3.
 The table latency runs from the edge at which a key is registered at the table
 to the key macro write that records its hit, miss or delete. The latency bench
 (``tests/latency/run.sh``) replays the table run, observes the table's pipeline
-and compares every operation with the fixed latency of the design. Its result is
-listed below.
+and compares every operation with the limit of 6 cycles. It was seen to fail
+with the limit set to 5 in a scratch copy. Its result on commit 603170b is listed below.
 
-===========================================  =====  =====  ========================
+===========================================  =====  =====  ==============================
 Operations                                   Limit  Plan   Measured
-===========================================  =====  =====  ========================
-every operation with a key write (6,414)     6      4      4 cycles, all of them
-operations without a key write (720)         none   none   not applicable
-===========================================  =====  =====  ========================
+===========================================  =====  =====  ==============================
+operations with a key write (6,482)          6      4      4 cycles on 6,481, 6 on one
+operations without a key write (745)         none   none   not applicable
+===========================================  =====  =====  ==============================
 
 The operations without a key write are answers that miss and scan visits that
 find nothing expired. The bench does not separate inserts, replacements and
-deletes in its count.
+deletes in its count. The cause of the one write at 6 cycles has not yet been
+found. It lies within the limit.

@@ -31,7 +31,7 @@ latency runs of `.ci/run` and run P4 (placement, see [runs/runs.rst](runs/runs.r
 | Core clock at SS, 0.63 V, 100 C, OCV | 0.94 ns, WNS >= 0 | -6.2 ps at placement, ideal clocks | run P4 | open: not routed |
 | Hold at FF | >= 0 | -11.8 ps before the clock tree | run P4 | open: repaired after the tree |
 | Fabric clock | 2.0 ns | setup met at placement | run P4 | open: not routed |
-| Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on every operation | `tests/latency/run.sh`, 522b011 | closed in simulation |
+| Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on 6,481 of 6,482 key writes, 6 on one (cause not yet found) | `tests/latency/run.sh`, 603170b | met in simulation, one outlier open |
 | Ingress beat rate, sustained workload | >= 100% | 100.00% | bench run workload, 522b011 | closed |
 | Table operations | one every 2 cycles | 2.00 cycles | bench run table, 522b011 | closed |
 | AVP headers | one a cycle | 86.47 per 100 cycles; the case's window bounds it (runs/runs.rst, section 5) | bench run walker, 522b011 | open: the run's window needs a header-bound stretch |
