@@ -7,7 +7,12 @@ AVP Slice Interface
 =======
 
 The ports of ``avp_slice`` are listed below. Every input other than the resets
-is registered at the port before any logic, and every output comes from a flop.
+and the AHB-Lite inputs is registered at the port before any logic, and every
+output comes from a flop. The AHB-Lite address phase is decoded before its
+first flops, because a zero-wait slave must answer in the data phase from
+flops loaded at the end of the address phase. The decode lies within the
+1.0 ns input budget.
+
 Budgets are the maximum delays outside the block, counted from the mean clock
 arrival at the port registers, with minimum delays of 0. Every input is driven by
 a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The pin edges are given in
