@@ -255,12 +255,17 @@ Clock and sinks                   SS mean   SS skew  FF mean   FF skew
 ================================  ========  =======  ========  =======
 
 A whole sign-off run on R1 (a scratch configuration pointing at R1's files)
-reported these failures before the session ended: setup -99.5 ps and hold
--6.2 ps in func, shift-mode hold of -56 ps from ``scan_in[0]``, 270 slew
-misses in ``u_txt``, an unlisted crossing between the two reset
-synchronisers and the structure of the ``fabric_rst_n`` and ``irq_core``
-synchronisers in ``crossings``, and 16 unread inputs in ``structure``. It
-passed placement, size, grid, design, equiv, lvs, parasitics, corners and
-bench. Not finished: clocks, routing, drc, power and ir. Known gaps of the
-stages: no repair after detailed routing, no hold repair in the shift mode,
-and ``scan_en`` left unbuffered at placement (the clock-tree stage buffers it).
+was stopped before it reached gatesim, mutants, routing, antenna,
+power, ir and drc. Of the checks that reported, these failed: slack (setup
+-99.5 ps and hold -6.2 ps in func, shift-mode hold of -56 ps from
+``scan_in[0]``), electrical (270 slew misses in ``u_txt``), clocks (clock-pin
+slew of 70.4 ps against 60 at TT on 10 of 8,563 pins behind a match-entry clock
+gate), crossings (an unlisted crossing between the two reset synchronisers, and
+the structure of the ``fabric_rst_n`` and ``irq_core`` synchronisers) and
+structure (16 unread inputs). These passed: lock, placement, size, grid, design,
+equiv, lvs, parasitics, corners, bench, constrained, exceptions, sdc, macros and
+coverage.
+
+Known gaps of the stages: no repair after detailed routing, no hold repair in
+the shift mode, and ``scan_en`` left unbuffered at placement (the clock-tree
+stage buffers it).
