@@ -172,21 +172,23 @@ minimum length of ``core_rst_n``                               16
 The chain for ``fabric_rst_n`` is listed below in fabric cycles. The fabric side
 resets at the first edge, so nothing is subtracted for the release. The core
 side sees the cleared request within 3 core cycles, before its reset copy
-releases.
+releases. The core copy starts from a fabric flop rather than from the pin, so
+that the pin stays a synchronous input of the fabric domain alone.
 
 =============================================================  ==========
 Step                                                           Worst case
 =============================================================  ==========
 pin to fabric domain reset                                     0
+pin to the fabric flop that starts the core copy               1.0
 fabric reset copy in the core, two core flops (3 core cycles)  1.4
 core acknowledge cleared at the next core edge                 0.5
 cleared acknowledge seen through the fabric's synchroniser     3.0
-required length                                                4.9
+required length                                                5.9
 minimum length of ``fabric_rst_n``                             8
 =============================================================  ==========
 
 The minimums also hold with both resets low together, because each side is then
-held by its own pin and by the other's copy. Both minimums leave at least 2.5
+held by its own pin and by the other's copy. Both minimums leave at least 2
 cycles of margin. In capture and shift modes (``test_mode`` = 1) the reset pins
 drive both domain resets and both copies directly, bypassing every synchroniser.
 
@@ -724,6 +726,8 @@ need about 50 ps of hold at every corner, which hold repair must supply.
 15 Timing budgets
 ==================
 
+The block is implemented as one flat level with no hardened partition, so its
+own timing is its flat timing and no timing view of a lower level enters it.
 Register-to-register paths have 912 ps at SS, the period less 28 ps of
 uncertainty. Port budgets are delays outside the block, counted from the mean
 clock arrival at the port registers, with minimum delays of 0. The ports are

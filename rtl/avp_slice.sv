@@ -62,6 +62,7 @@ module avp_slice #(
   logic         core_rst_fabric;
   logic         fabric_rst;
   logic         fabric_rst_core;
+  logic         fabric_reset_n;
 
   // ingress to header decoder
   logic         ing_valid;
@@ -152,6 +153,12 @@ module avp_slice #(
   // The AHB reset is released synchronously to fabric_clk and used as it is
   assign fabric_rst = !fabric_rst_n;
 
+  // The core copy starts from a fabric flop, so the pin stays a plain
+  // synchronous input of the fabric domain
+  always_ff @(posedge fabric_clk) begin
+    fabric_reset_n <= fabric_rst_n;
+  end
+
   // Each domain's copy of the other's reset only clears the handshake
   /* verilator lint_off PINCONNECTEMPTY */
   avp_reset_sync u_core_reset_fabric (
@@ -165,7 +172,7 @@ module avp_slice #(
 
   avp_reset_sync u_fabric_reset_core (
     .clk          (core_clk),
-    .reset_n      (fabric_rst_n),
+    .reset_n      (fabric_reset_n),
     .test_mode    (test_mode),
     .test_reset_n (fabric_rst_n),
     .synced_n     (),

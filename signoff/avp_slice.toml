@@ -55,12 +55,12 @@ reason = "the core reset pin is asynchronous and reaches only the core reset syn
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["fabric_rst_n"]
+from   = ["fabric_reset_n"]
 reason = "copy of the fabric reset in the core domain, which clears the core side of the register handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.u_sync.second_stage"]
+from   = ["u_core_reset.u_sync.sync_out"]
 reason = "copy of the core reset in the fabric domain, which clears the register request"
 
 [[crossing]]
@@ -88,6 +88,22 @@ reason = "loaded only while request and the synchronised acknowledge are low, an
 scheme = "qualified"
 from   = ["u_reg.u_core.core_rdata"]
 reason = "loaded in the cycle that raises ack and held until the next request; the fabric side takes it when the synchronised ack rises"
+
+# ------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_meta[17]", "in_meta[18]", "in_meta[19]", "in_meta[20]", "in_meta[21]",
+          "in_meta[22]", "in_meta[23]", "in_meta[24]", "in_meta[25]", "in_meta[26]",
+          "in_meta[27]", "in_meta[28]", "in_meta[29]", "in_meta[30]", "in_meta[31]"]
+reason = "metadata bits 31 to 17 are reserved and ignored by the slice"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a zero-wait slave treats SEQ as NONSEQ, so only HTRANS[1] is decoded"
 
 # ------------------------------------------------------------------
 # Modes
