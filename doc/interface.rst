@@ -89,7 +89,9 @@ A record transfers at a ``core_clk`` edge at which ``rec_valid`` and
 ``rec_ready`` are both 1. ``rec_valid`` and ``rec_data`` come from flops. Once
 ``rec_valid`` is 1, it stays 1 and ``rec_data`` stays unchanged until the record
 transfers. A core reset is the one exception: it clears ``rec_valid`` and the
-waiting record is lost. ``rec_ready`` may change in any cycle. Record layouts are
+waiting record is lost. The data flops have no reset, so ``rec_data`` is
+undefined while ``rec_valid`` is 0, and unknown in simulation until the first
+record. ``rec_ready`` may change in any cycle. Record layouts are
 given in the AVP Slice Specification, section 8.4.
 
 Records leave in the order the table made them, apart from the scan's TIMEOUT

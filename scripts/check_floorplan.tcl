@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # Run as: CHECK_DB=build/avp_slice/placed.odb openroad -exit scripts/check_floorplan.tcl
+# With CHECK_STAGE=final the utilization is printed but not judged, since the
+# target is the starting one and the tree and repair add cells.
 
 set failures 0
 set passes 0
@@ -78,12 +80,38 @@ set l_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {[$die xMax] - $
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE_WELLTAP"} {
+  if {[$master getType] ne "CORE_WELLTAP" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
 set utilization [expr {100 * $used / $l_area}]
-verdict utilization [expr {abs($utilization - 52.0) <= 1.5}] [format "%.2f %% of %.1f um2 (52 +- 1.5)" $utilization $l_area]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage eq "final"} {
+  puts [format "INFO  %-22s %.2f %% of %.1f um2, not judged after placement" utilization $utilization $l_area]
+} else {
+  verdict utilization [expr {abs($utilization - 52.0) <= 1.5}] [format "%.2f %% of %.1f um2 (52 +- 1.5)" $utilization $l_area]
+}
+
+# ---------------------------------------------------------------------------
+# Threshold voltage share
+# ---------------------------------------------------------------------------
+
+# Taps, fill and decap are not logic cells
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+verdict slvt_share [expr {$logic_cells > 0 && $slvt_share <= 35.0}] \
+  [format "%d of %d cells SLVT, %.1f %% (at most 35)" $slvt_cells $logic_cells $slvt_share]
 
 # ---------------------------------------------------------------------------
 # Notch and keep-outs
@@ -110,14 +138,40 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-      lappend inside "[$net getName] wire"
+}
+
+# Routed signal wires are read back from a DEF, because the database's wire
+# boxes are not reachable from Tcl. In an L, an axis-parallel segment that
+# crosses the notch ends inside it, so the path points suffice.
+set def_file [exec mktemp --suffix .def]
+write_def $def_file
+set channel [open $def_file]
+set section ""
+set net_name ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(NETS|END NETS|SPECIALNETS|END SPECIALNETS)\M} $line -> section]} {
+    continue
+  }
+  if {$section ne "NETS"} {
+    continue
+  }
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  foreach {match x y} [regexp -all -inline {\(\s*(\S+)\s+(\S+)} $line] {
+    if {$x ne "*"} {
+      set point_x $x
+    }
+    if {$y ne "*"} {
+      set point_y $y
+    }
+    if {[string is integer -strict $point_x] && [string is integer -strict $point_y]
+        && [in_notch $point_x $point_y $point_x $point_y]} {
+      lappend inside "$net_name wire"
+      break
     }
   }
 }
+close $channel
+file delete $def_file
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -300,6 +354,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set link [expr {$port eq "NULL" ? {} : [next_link [$port getNet]]}]
   set length 0
   set clocks {}
+  set last ""
   while {[lindex $link 0] eq "flop"} {
     set flop [lindex $link 1]
     if {[dict exists $chained [$flop getName]]} {
@@ -308,10 +363,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     dict set chained [$flop getName] $chain
     lappend clocks [dict get $domain [$flop getName]]
     incr length
+    set last [$flop getName]
     set link [next_link [[$flop findITerm QN] getNet]]
   }
   if {$link ne [list port "scan_out\[$chain\]"]} {
     lappend mixed "chain $chain does not end on scan_out\[$chain\]"
+  }
+  if {[string match *first_stage* $last]} {
+    lappend mixed "chain $chain ends on the synchroniser stage $last"
   }
   set expected [expr {$chain < 7 ? "core_clk" : "fabric_clk"}]
   if {[llength [lsort -unique $clocks]] > 1 || ($length && [lindex $clocks 0] ne $expected)} {
