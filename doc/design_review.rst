@@ -157,6 +157,6 @@ pitch to the derivation in section 17 of the specification.
      - high
      - A sweep older than 1,024 ticks takes every fourth slot at any level, and
        ``TIMEOUT`` is limited to 30,000 ticks.
-     - ``ageing`` run (scan under full load, TIMEOUT clamp in the ``ahb``
-       run). No bench case yet keeps a sweep running for over 1,024 ticks, so
-       the late-sweep slots themselves are not reached.
+     - ``ageing`` run (scan under full load, and a timestamp step of 1,100
+       ticks followed by 2,400 back-to-back messages, which keeps the sweep late
+       and gives it forced slots), TIMEOUT clamp in the ``ahb`` run.

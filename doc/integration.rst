@@ -149,16 +149,19 @@ The table latency runs from the edge at which a key is registered at the table
 to the key macro write that records its hit, miss or delete. The latency bench
 (``tests/latency/run.sh``) replays the table run, observes the table's pipeline
 and compares every operation with the limit of 6 cycles. It was seen to fail
-with the limit set to 5 in a scratch copy. Its result on commit 603170b is listed below.
+with the limit set to 5 in a scratch copy. Its result on the table run of the
+commit that states RTL freeze in runs/runs.rst is listed below.
 
 ===========================================  =====  =====  ==============================
 Operations                                   Limit  Plan   Measured
 ===========================================  =====  =====  ==============================
-operations with a key write (6,482)          6      4      4 cycles on 6,481, 6 on one
-operations without a key write (745)         none   none   not applicable
+operations with a key write (6,884)          6      4      4 cycles on every one
+operations without a key write (743)         none   none   not applicable
 ===========================================  =====  =====  ==============================
 
 The operations without a key write are answers that miss and scan visits that
 find nothing expired. The bench does not separate inserts, replacements and
-deletes in its count. The cause of the one write at 6 cycles has not yet been
-found. It lies within the limit.
+deletes in its count. An earlier count showed one write at 6 cycles. It was a
+delete matched by key to a scan visit that carried the same key in its lookup
+stage, and the bench now matches an answer's write only to message operations
+of the same set.

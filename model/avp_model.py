@@ -752,8 +752,8 @@ class SliceModel:
         elif address == REG_MATCH_WRITE:
             self.match.write((data >> 16) & 0x3F, self.staged_code, self.staged_vendor, data & 0x1FF)
         elif address == REG_TIMEOUT:
-            # Clamped on the written field; cases never write a value above 32767.
-            self.table.timeout = min(data & 0x7FFF, TIMEOUT_MAXIMUM)
+            # Clamped on the whole 32-bit word, not on bits [14:0]
+            self.table.timeout = min(data, TIMEOUT_MAXIMUM)
         elif address == REG_CONTROL:
             self.scan_enable = bool(data & CONTROL_SCAN_ENABLE)
             if data & CONTROL_CLEAR:

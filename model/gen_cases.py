@@ -1271,6 +1271,26 @@ def table():
             pending.append(transaction)
         messages += 1
 
+    # Two-beat RADIUS messages of a Vendor-Specific attribute that holds one
+    # sub-attribute ending the message: two headers in two beats, so the walker
+    # must take the sub-attribute and enter the next message in one cycle.
+    vsa_types = (VSA_NSAPI, VSA_SELECTION_MODE, VSA_CHARGING_CHARACTERISTICS, VSA_RAT_TYPE)
+
+    def vsa_attribute():
+        sub_attribute = radius_sub_attribute(rng.choice(vsa_types), rng.randbytes(rng.randrange(5)))
+        return radius_vsa(rng.choice((VENDOR_3GPP, VENDOR_OTHER)), [sub_attribute])
+
+    messages = 0
+    while messages < 400 or pending:
+        if pending and (messages >= 400 or len(pending) >= 24 or rng.random() < 0.5):
+            transaction = pending.pop(rng.randrange(min(len(pending), 8)))
+            send_answer(case, transaction)
+        else:
+            transaction = accounting_pair([vsa_attribute()], [vsa_attribute()])
+            send_request(case, transaction)
+            pending.append(transaction)
+        messages += 1
+
     # every entry decides for its own protocol only
     network = Network(rng, gy=1, s6a=0, radius_access=1, radius_accounting=0)
 
@@ -1554,6 +1574,16 @@ def malformed():
     bad(valid, d_meta, starts=[1] + [0] * ((len(valid) - 1) // 16 - 1) + [1])
     for count in (0, 17, 31):
         bad(valid, d_meta, count=count)
+    # Cut short after the header of a last item that reaches the declared
+    # length: the walk reaches the declared end while the end beat is already
+    # in view, with the next message right behind it
+    long_diameter = diameter([diameter_u32(AVP_RESULT_CODE, 1), diameter_avp(AVP_SESSION_ID, rng.randbytes(120))])
+    long_radius = radius([radius_attribute(ATTR_CLASS, rng.randbytes(100))])
+    for cut in (32, 44, 48, 60, 64, 96):
+        bad(long_diameter[:cut], d_meta)
+    for cut in (24, 32, 40, 48, 64):
+        bad(long_radius[:cut], r_meta)
+
     # a lost end beat merges two messages into one
     lost = credit_control(rng, gy, person)
     request = credit_control(rng, gy, person)
@@ -1803,6 +1833,11 @@ def match_update():
 AGEING_TIMEOUT = 100
 AGEING_BASE = 32700 << 10
 
+# Ticks between the phase that leaves requests and the late-sweep phase, and
+# the messages of that phase
+LATE_JUMP = 1100
+LATE_MESSAGES = 2400
+
 
 def ageing():
     case = Case("ageing", 109, timestamp=AGEING_BASE)
@@ -1889,6 +1924,37 @@ def ageing():
             send_request(case, transaction)
             pending.append(transaction)
     for transaction in pending:
+        send_answer(case, transaction)
+
+    # Late sweeps (review case R2-5). Requests are left in half of the sets,
+    # then the timestamp moves on by more than 1,024 ticks, so the sweep that
+    # is under way becomes late at once. Back-to-back two-beat messages on the
+    # other half keep the buffer at 32 beats or more, and the scan then runs
+    # only in the late sweep's slots until the pointer wraps. The scan and the
+    # traffic never meet on a set, so the records do not depend on the race.
+    late_base = AGEING_BASE + (320 << 10)
+    for _ in range(2):
+        stale_sets = rng.sample(range(256), 128)
+        busy_sets = [target for target in range(256) if target not in stale_sets]
+        case.phase(model.SWEEP_SETTLE, late_base)
+        for _ in range(160):
+            send_request(case, short.transaction(rng.choice(stale_sets)))
+        late_base += LATE_JUMP << 10
+        case.phase(4, late_base)
+        pending = []
+        for _ in range(LATE_MESSAGES):
+            if pending and (len(pending) >= 8 or rng.random() < 0.5):
+                send_answer(case, pending.pop(rng.randrange(len(pending))))
+            else:
+                transaction = short.transaction(rng.choice(busy_sets))
+                send_request(case, transaction)
+                pending.append(transaction)
+        for transaction in pending:
+            send_answer(case, transaction)
+    case.phase(model.SWEEP_SETTLE, late_base)
+    for _ in range(4):
+        transaction = short.transaction(spread())
+        send_request(case, transaction)
         send_answer(case, transaction)
     return case
 

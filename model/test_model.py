@@ -361,6 +361,17 @@ def test_timeout_clamp():
     assert slice_model.table.timeout == 12
 
 
+def test_timeout_clamp_whole_word():
+    # bits [14:0] alone read 100, which is below the limit
+    slice_model = model.SliceModel()
+    slice_model.register_write(model.REG_TIMEOUT, 32768 + 100)
+    assert slice_model.table.timeout == 30000
+    slice_model.register_write(model.REG_TIMEOUT, 0xFFFFFFFF)
+    assert slice_model.table.timeout == 30000
+    slice_model.register_write(model.REG_TIMEOUT, 30000)
+    assert slice_model.table.timeout == 30000
+
+
 def test_beat_encoding():
     beat = model.Beat(idle=3, start=True, end=False, phase_break=True, count=16, meta=0xCAFE0001,
                       data=bytes(range(16)))

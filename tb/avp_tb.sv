@@ -34,6 +34,7 @@ module avp_tb;
   localparam logic [11:0] MALFORMED         = 12'h084;
   localparam logic [11:0] REQUESTS          = 12'h088;
   localparam logic [11:0] ANSWERS           = 12'h08c;
+  localparam logic [11:0] RECORDS           = 12'h0a0;
 
   localparam logic [31:0] ID_VALUE      = 32'h4156_5031;
   localparam logic [31:0] TIMEOUT_RESET = 32'd4096;
@@ -43,6 +44,7 @@ module avp_tb;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int MAX_MATCH_ENTRIES   = 48;
   localparam int WARMUP_CYCLES       = 2000;
+  localparam int CARRY_MESSAGES      = 65_536 + 100;
 
   localparam int OKAY  = 0;
   localparam int ERROR = 1;
@@ -1086,11 +1088,14 @@ module avp_tb;
     u_ahb.write(CONTROL, 32'h1);
     u_ahb.expect_read(CONTROL, 32'h1, "CONTROL scan enabled");
     begin
-      logic [31:0] written [8];
-      logic [31:0] stored [8];
-      written = '{32'd0, 32'd1, 32'd29999, 32'd30000, 32'd30001, 32'd32767, 32'd12345, 32'd4096};
-      stored  = '{32'd0, 32'd1, 32'd29999, 32'd30000, 32'd30000, 32'd30000, 32'd12345, 32'd4096};
-      for (int i = 0; i < 8; i++) begin
+      // 32,868 and the all-ones word hold a small value in bits [14:0]
+      logic [31:0] written [10];
+      logic [31:0] stored [10];
+      written = '{32'd0, 32'd1, 32'd29999, 32'd30000, 32'd30001, 32'd32767, 32'd32868, 32'hffff_ffff,
+                  32'd12345, 32'd4096};
+      stored  = '{32'd0, 32'd1, 32'd29999, 32'd30000, 32'd30000, 32'd30000, 32'd30000, 32'd30000,
+                  32'd12345, 32'd4096};
+      for (int i = 0; i < 10; i++) begin
         u_ahb.write(TIMEOUT, written[i]);
         u_ahb.expect_read(TIMEOUT, stored[i], $sformatf("TIMEOUT after writing %0d", written[i]));
       end
@@ -1237,6 +1242,30 @@ module avp_tb;
     for (int i = 0; i < 9; i++) begin
       u_ahb.expect_read(MESSAGES + 12'(4 * i), 32'h0, {COUNTER_NAMES[i], " after COUNTER_CLEAR"});
     end
+
+    counter_carry();
+  endtask
+
+  // A counter runs past 65,535, so its upper half counts. One-beat messages
+  // are the fastest events: each is malformed and makes no table operation.
+  task automatic counter_carry();
+    bit taken;
+    $display("%0.3f ns ahb: MALFORMED past 65,535", $realtime);
+    messages_sent = 0;
+    @(posedge core_clk);
+    for (int i = 0; i < CARRY_MESSAGES; i++) begin
+      u_ingress.offer({1'b1, 1'b1, 1'b0, 5'd16, 32'h0, 128'h0}, taken);
+      if (!taken) begin
+        fail("one-beat message not taken");
+        return;
+      end
+      messages_sent++;
+    end
+    u_ingress.idle(0);
+    wait_dut_idle("after the one-beat messages");
+    u_ahb.expect_read(MALFORMED, 32'(CARRY_MESSAGES), "MALFORMED after the one-beat messages");
+    u_ahb.expect_read(MESSAGES, 32'h0, "MESSAGES after the one-beat messages");
+    u_ahb.expect_read(RECORDS, 32'h0, "RECORDS after the one-beat messages");
   endtask
 
   // irq follows INT_STATUS and INT_ENABLE within a few fabric cycles.
@@ -1679,6 +1708,36 @@ module avp_tb;
       end
     end
     wait_core_ready("after the handshake sweep");
+
+    // The core reset pin falls up to 12 core cycles before the address
+    // phase, so its copy reaches the fabric at the address phase, in the
+    // cycle after it or while the request waits.
+    for (int lead = 0; lead <= 12; lead++) begin
+      logic [31:0] data_before;
+      read_core(TIMEOUT, data_before);
+      core_reset_assert();
+      repeat (lead) begin
+        @(posedge core_clk);
+      end
+      u_ahb.transfer(lead[0], TIMEOUT, 3'd2, 32'd3333, data, response);
+      if (response != OKAY && response != ERROR) begin
+        fail($sformatf("TIMEOUT access %0d core cycles after the core reset pin fell ended %s", lead,
+                       u_ahb.response_name(response)));
+      end else if (u_ahb.last_done_edge - u_ahb.last_address_edge > 20) begin
+        fail($sformatf("TIMEOUT access %0d core cycles after the core reset pin fell ended %0d cycles after its address phase",
+                       lead, u_ahb.last_done_edge - u_ahb.last_address_edge));
+      end
+      if (!lead[0] && response == OKAY && data !== data_before && data !== TIMEOUT_RESET) begin
+        fail($sformatf("read of TIMEOUT %0d core cycles after the core reset pin fell returned %0d", lead, data));
+      end
+      core_reset_release_after(CORE_RESET_CYCLES);
+      wait_core_ready("after a core reset ahead of an access");
+      read_core(TIMEOUT, data);
+      if (data !== TIMEOUT_RESET) begin
+        fail($sformatf("TIMEOUT %0d after a core reset %0d core cycles ahead of an access", data, lead));
+      end
+      write_core(TIMEOUT, 32'd1234);
+    end
 
     // the slice still works: the whole case from a clean core
     core_reset_pulse(CORE_RESET_CYCLES);

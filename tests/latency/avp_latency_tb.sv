@@ -100,14 +100,17 @@ module avp_latency_tb;
   end
 
   // An insert carries its own key. A delete is the answer whose key is in
-  // the update stage, or else a scan visit of the set.
+  // the update stage, or else a scan visit of the set. A scan visit leaves
+  // the key of the previous message and the answer flag of a waiting one in
+  // the lookup stage, so only message operations are matched by key.
   function automatic int find(bit insert, logic [47:0] key, logic [7:0] set, bit answer,
                               logic [47:0] answer_key);
     foreach (in_flight[i]) begin
       if (insert && !in_flight[i].scan && !in_flight[i].answer && in_flight[i].key == key) begin
         return i;
       end
-      if (!insert && answer && in_flight[i].answer && in_flight[i].key == answer_key) begin
+      if (!insert && answer && !in_flight[i].scan && in_flight[i].answer && in_flight[i].key == answer_key
+          && in_flight[i].set == set) begin
         return i;
       end
       if (!insert && !answer && in_flight[i].scan && in_flight[i].set == set) begin
