@@ -94,6 +94,30 @@ foreach clock {core_clk fabric_clk} {
   }
 }
 
+# Clock pin slew of the flops, worst over both corners. Sign-off holds it at
+# TT, where it is lower than at the slow corner.
+puts $out ""
+puts $out [format "%-10s %8s %9s  %s" clock pins slew_max worst_pin]
+foreach clock {core_clk fabric_clk} {
+  if {![dict exists $sinks "$clock flop"]} {
+    continue
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [dict get $sinks "$clock flop"] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > 45.0} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $out [format "%-10s %8d %9.1f  %s (%d over 45 ps)" $clock [llength [dict get $sinks "$clock flop"]] $worst $worst_pin $over]
+}
+
 # Each macro against the mean of the flops of its clock
 set core_flops [dict get $sinks "core_clk flop"]
 lassign [spread $core_flops arrival_max_rise] - slow_mean -

@@ -17,10 +17,9 @@ set_wire_rc -clock -layer M5
 # Scan enable
 # ---------------------------------------------------------------------------
 
-# scan_en reaches every scan flop's SE pin, about 8,600 of them. Under its
-# case analysis repair_design takes the net for a constant and leaves it
-# unbuffered, with a slew of tens of nanoseconds in shift mode. The straps are
-# lifted while the design is repaired; the constraints are read again below.
+# Placement buffered scan_en as a net of its own. The straps are lifted again
+# while the design is repaired, so that its tree stays within the slew limit
+# after legalisation; the constraints are read again below.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
@@ -185,6 +184,100 @@ dict for {key iterms} $macro_pins {
   $buffer setPlacementStatus PLACED
   puts [format "%-40s from %-36s leaf %5.1f um away" $name [$parent getName] [expr {$distance / double($units)}]]
 }
+
+# ---------------------------------------------------------------------------
+# Leaves behind the clock gates
+# ---------------------------------------------------------------------------
+
+# The builder splits each gated net into leaves by region, but one match
+# entry's flops lie scattered among the others, so a leaf buffer can stand
+# far from its flops, or reach a few flops 60 um apart. Such leaves reached
+# 70 ps of clock pin slew at TT after routing. Each gated leaf is cut into
+# groups of at most 30 um half perimeter and 16 flops, about the register
+# tree's clusters, and each group gets a copy of the leaf buffer at its
+# centre, driven from the same parent net, so every flop keeps its depth in
+# the tree.
+set group_span [expr {30 * $units}]
+set group_size 16
+
+# Half perimeter of a list of {iterm x y}
+proc span {sinks} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# Halves along the longer side until every group is small and compact
+proc split_sinks {sinks limit size} {
+  if {[llength $sinks] <= 1 || ([span $sinks] <= $limit && [llength $sinks] <= $size)} {
+    return [list $sinks]
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $size] \
+    [split_sinks [lrange $sorted $half end] $limit $size]]
+}
+
+set gated_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {[lindex [clock_root $net] 1]} {
+    lappend gated_leaves [list $net $driver $sinks]
+  }
+}
+
+set split 0
+set added 0
+foreach leaf $gated_leaves {
+  lassign $leaf net driver sinks
+  set groups [split_sinks $sinks $group_span $group_size]
+  set parent [[$driver findITerm A] getNet]
+  set first 1
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$first} {
+      set buffer $driver
+      set first 0
+    } else {
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_gated_$added]
+      set group_net [odb::dbNet_create $block clknet_gated_$added]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $group_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr added
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  incr split [expr {[llength $groups] > 1}]
+}
+puts "gated leaves: [llength $gated_leaves], split: $split, buffers added: $added"
+
 global_connect
 detailed_placement
 
@@ -200,9 +293,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 proc report_slack {label} {
-  puts [format "%-12s setup WNS %7.1f ps TNS %9.1f ps (slow)   hold WNS %7.1f ps TNS %9.1f ps (fast)" $label \
+  puts [format "%-14s setup WNS %7.1f TNS %9.1f (slow)  hold WNS %7.1f TNS %9.1f (fast) WNS %7.1f (slow) ps" $label \
     [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] [worst_slack -min -corner slow]]
 }
 report_slack "tree built"
 
@@ -210,13 +303,42 @@ report_slack "tree built"
 # Timing repair
 # ---------------------------------------------------------------------------
 
-# Setup at the slow corner first, then hold at the fast corner. The SRAM
-# inputs need 50 ps of hold, and the small margin covers the step from
-# estimated to extracted parasitics.
+# Setup in the functional mode at the slow corner first
 repair_timing -setup -skip_pin_swap -repair_tns 100
 report_slack "setup repair"
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-report_slack "hold repair"
+
+# Hold in each mode in turn, at both corners, with a margin for the step
+# from estimated to extracted parasitics. Each mode's constraints are read
+# over the last ones. Shift mode drops the functional mode's false paths on
+# the scan ports, and leaves scan_en free: a clock gate whose test enable is
+# held high passes no edge in OpenSTA, which would leave the flops behind the
+# gates untimed.
+set sdc_file $::env(SDC_FILE)
+foreach mode {func capture shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $sdc_file
+  if {$mode eq "shift"} {
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to [get_ports {scan_out[*]}]
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_propagated_clock [all_clocks]
+  report_slack "$mode"
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+  report_slack "$mode hold"
+  if {$mode eq "shift"} {
+    report_checks -path_delay min -from [get_ports {scan_in[*]}] -format end -group_path_count 8
+    report_checks -path_delay min -to [get_ports {scan_out[*]}] -format end -group_path_count 8
+  }
+}
+
+# Back to the functional mode, where hold buffers may have cost setup. Buffer
+# removal stays off so that the hold buffers remain.
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+report_slack "func setup"
 
 detailed_placement
 check_placement -verbose

@@ -46,6 +46,63 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every port that switches meets a buffer first. buffer_ports leaves out the
+# clocks, the inputs under case analysis and the ports without loads, so the
+# straps get theirs by insert_buffer. Each buffer starts at its pin, and
+# global placement keeps it there. The scan ports are buffered as the chains
+# are stitched.
+set port_buffer BUFx2_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Whether a port's net reaches any cell other than a buffer
+proc port_unbuffered {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The centre of a port's pin in microns
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+set clock_ports {core_clk fabric_clk}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || [string match scan_* $name] && $name ne "scan_en"} {
+    continue
+  }
+  if {![port_unbuffered $bterm]} {
+    continue
+  }
+  set net [$bterm getNet]
+  insert_buffer -net [string map {[ \\[ ] \\]} [$net getName]] -buffer_cell $port_buffer \
+    -buffer_name port_buffer_[regsub -all {[^A-Za-z0-9_]+} $name _]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      lassign [port_location $bterm] x y
+      $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+      $buffer setPlacementStatus PLACED
+      puts "port buffer [$buffer getName] on $name"
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
@@ -85,10 +142,11 @@ proc clock_source {net} {
   return ""
 }
 
-# A chain may not end on a synchroniser's first stage, which samples a flop
-# of the other clock or a pin that has no clock. Its ends also avoid flops
-# behind a clock gate: OpenSTA passes no edge through a gate whose test enable
-# is held high, so such an end would be untimed in shift mode.
+# A chain may not end on a synchroniser's first stage, whose only load must
+# be its second stage, nor on a flop that samples a flop of the other clock or
+# a pin that has no clock. Its ends also avoid flops behind a clock gate:
+# OpenSTA passes no edge through a gate whose test enable is held high, so
+# such an end would be untimed in shift mode.
 proc chain_end {flop domain} {
   global clock_of
   set clock [[$flop findITerm CLK] getNet]
@@ -96,6 +154,9 @@ proc chain_end {flop domain} {
     if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
       return 0
     }
+  }
+  if {[string match *first_stage* [$flop getName]]} {
+    return 0
   }
   set net [[$flop findITerm D] getNet]
   if {$net eq "NULL"} {
@@ -181,6 +242,22 @@ proc release_output {bterm} {
   }
 }
 
+# A buffer beside a scan port from one net to another, made if not given
+proc scan_port_buffer {input name bterm {output ""}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block ${name}_buffered]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] port_buffer_$name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  lassign [port_location $bterm] x y
+  $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 array set clock_of {}
 set flops {}
 foreach inst [$block getInsts] {
@@ -215,16 +292,20 @@ foreach members $chains {
 
   set members [settle_end [settle_end $members $domain 0] $domain 1]
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [scan_port_buffer [$scan_in getNet] scan_in_$chain $scan_in]
   foreach flop $members {
     [$flop findITerm SI] connect $previous
     set previous [output_net [$flop findITerm QN]]
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   release_output $scan_out
-  $scan_out connect $previous
+  set net [odb::dbNet_create $block scan_out_$chain]
+  $scan_out connect $net
+  scan_port_buffer $previous scan_out_$chain $scan_out $net
 
-  puts [format "chain %d  %-10s %5d flops" $chain $domain [llength $members]]
+  puts [format "chain %d  %-10s %5d flops  first %s  last %s" $chain $domain [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
   incr chain
 }
 
@@ -232,13 +313,30 @@ foreach members $chains {
 # Buffering and legal placement
 # ---------------------------------------------------------------------------
 
-# Setup is repaired here as in the stock flow's post-placement step; hold
-# waits for the clock tree
+# scan_en reaches every scan flop's SE pin and every clock gate, about 8,600
+# pins. Under its case analysis repair_design takes the net for a constant
+# and leaves it unbuffered, so the straps are lifted while the design is
+# repaired and the constraints are read again after it.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Setup is repaired here as in the stock flow's post-placement step; hold
+# waits for the clock tree
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
+
+# Ports left without a buffer, and the slack at the slow corner
+set unbuffered [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_ports && [port_unbuffered $bterm] ? [$bterm getName] : [continue]}
+}]
+puts "ports without a buffer: [llength $unbuffered] $unbuffered"
+estimate_parasitics -placement
+puts [format "placed: setup WNS %.1f ps TNS %.1f ps (slow)" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 
 # Buffers from repair join the supplies, and every supply pin must reach the
 # block pins
