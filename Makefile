@@ -96,7 +96,7 @@ clean-flow:
 
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/avp_slice/base
 
-.PHONY: cts route gds signoff
+.PHONY: cts route eco gds views signoff
 
 cts: place
 	$(call stage,cts,$(BUILD)/5_place.odb $(SETTINGS) flow/scripts/cts.tcl flow/scripts/clock_report.tcl,$(BUILD)/5_cts.odb,\
@@ -105,25 +105,52 @@ cts: place
 
 # Stops when global routing leaves any overflow
 route: cts
-	$(call stage,route,$(BUILD)/5_cts.odb $(SETTINGS) flow/scripts/route.tcl flow/scripts/clock_report.tcl,$(BUILD)/final.odb,\
+	$(call stage,route,$(BUILD)/5_cts.odb $(SETTINGS) flow/scripts/route.tcl flow/scripts/clock_report.tcl,$(BUILD)/6_route.odb,\
 	  $(call openroad,route) && $(call openroad,clock_report,CLOCK_REPORT_STAGE=6_route))
 	@cat $(BUILD)/reports/clocks_6_route.txt
 
+# Slew, setup and hold repair on the routed database, then routing of the
+# changed nets. Extraction runs in a session of its own, because it drops the
+# router's patches from the wires that it reads.
+eco: route
+	$(call stage,eco,$(BUILD)/6_route.odb $(SETTINGS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/clock_report.tcl,$(BUILD)/final.odb,\
+	  $(call openroad,extract,EXTRACT_STAGE=6_route) && $(call openroad,eco) && \
+	  $(call openroad,clock_report,CLOCK_REPORT_STAGE=final))
+	@cat $(BUILD)/reports/eco.txt
+	@cat $(BUILD)/reports/clocks_final.txt
+
 # The platform's layer map and KLayout stream the DEF with the cells' layouts;
 # the SRAMs have only their LEF abstracts, which GDS_ALLOW_EMPTY accepts
-gds: route
+gds: eco
 	$(call stage,gds,$(BUILD)/final.odb flow/config.mk flow/scripts/gds.tcl,$(BUILD)/final.gds,\
 	  $(call openroad,gds) && \
 	  $(ORFS) do-klayout_tech do-klayout do-gds-merged && \
 	  cp $(ORFS_RESULTS)/6_1_merged.gds $(BUILD)/final.gds)
 
-# Every stage from the checkout to GDS, then the sign-off command and the
-# project's own checks. It takes hours and runs outside CI.
+# Views for chip integration: abstract LEF, netlist, constraints of the
+# functional mode, and parasitics and a Liberty model of each corner. Each
+# model is written in a session that holds its corner alone.
+VIEWS := $(BUILD)/views
+
+views: eco
+	$(call stage,views,$(BUILD)/final.odb $(SETTINGS) flow/scripts/views.tcl flow/scripts/timing_model.tcl,$(VIEWS)/avp_slice_fast.lib,\
+	  $(call openroad,views,VIEWS_DIR=$(VIEWS)) && \
+	  for corner in slow fast; do $(call openroad,timing_model,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner) || exit 1; done)
+
+# Every stage from the checkout to GDS and the views, then the sign-off
+# command and the project's own checks. It takes hours and runs outside CI.
 SIGNOFF_OUT   ?= build/signoff/avp_slice
 SIGNOFF_CORES ?= 6
 
-signoff: gds
+signoff: gds views
 	status=0; \
 	signoff run signoff/avp_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	CHECK_STAGE=final CHECK_DB=$(BUILD)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.odb --work $(BUILD)/scan_shift || status=1; \
+	$(PYTHON) scripts/four_state.py || status=1; \
+	bash tests/latency/run.sh || status=1; \
+	$(PYTHON) flow/scripts/route_picture.py $(BUILD)/final.gds $(CURDIR)/$(BUILD)/reports/routed.png || status=1; \
+	cat $(BUILD)/reports/clocks_final.txt; \
+	echo "own checks and sign-off: status $$status"; \
 	exit $$status

@@ -797,6 +797,20 @@ cell, wire, pin or supply strap. If the tools cannot carry a polygon die from
 floorplan to GDS, the die is the bounding box with the notch blocked on every
 layer, and the floorplan check proves the notch empty.
 
+The outline was frozen with the RTL. The frozen netlist has 7,053.5 um2 of
+cells with 8,066 flops, so the scan swap adds 588.8 um2, and the floorplan
+script gives the outline below.
+
+================================  =======================================================================================
+Frozen outline                    Value
+================================  =======================================================================================
+bounding box                      268.920 x 179.280 um (3:2)
+notch (north-east quarter)        134.460 x 89.640 um
+area of the L                     36,159.0 um2
+rows of the L, inside the margin  35,195.5 um2
+corners of the L                  (0, 0), (268.92, 0), (268.92, 89.64), (134.46, 89.64), (134.46, 179.28) and (0, 179.28)
+================================  =======================================================================================
+
 16.2 Regions
 ------------
 

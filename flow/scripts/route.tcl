@@ -51,12 +51,13 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout c
 # Repair on routed estimates
 # ---------------------------------------------------------------------------
 
-global_route -start_incremental
+# Incremental global routing stopped with GRT-0228 (an edge usage of 65535)
+# after this repair in run R2, so the repaired design is routed again whole
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_slack "repaired"
@@ -96,8 +97,6 @@ foreach net {VDD VSS} {
 # The database is written ahead of any parasitic extraction, which drops the
 # router's patches
 write_stage $::env(STAGE_DIR)/6_route.odb
-file copy -force $::env(STAGE_DIR)/6_route.odb $::env(STAGE_DIR)/final.odb
-puts "wrote $::env(STAGE_DIR)/final.odb"
 
 # ---------------------------------------------------------------------------
 # Slack on extracted parasitics
