@@ -188,10 +188,11 @@ module avp_tb;
   );
 
   avp_tb_record_monitor u_records (
-    .core_clk  (core_clk),
-    .rec_valid (rec_valid),
-    .rec_data  (rec_data),
-    .rec_ready (rec_ready)
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .rec_valid  (rec_valid),
+    .rec_data   (rec_data),
+    .rec_ready  (rec_ready)
   );
 
   avp_tb_ahb_master u_ahb (

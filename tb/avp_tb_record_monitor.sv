@@ -4,6 +4,7 @@
 
 module avp_tb_record_monitor (
   input  logic         core_clk,
+  input  logic         core_rst_n,
   input  logic         rec_valid,
   input  logic [255:0] rec_data,
   output logic         rec_ready
@@ -220,9 +221,22 @@ module avp_tb_record_monitor (
     seen_data = rec_data;
   end
 
+  // Flops start from any state in a gate-level run, so no record counts
+  // until the first core reset has passed its synchroniser
+  localparam int RESET_EDGES = 4;
+  int reset_low_edges = 0;
+  bit reset_done = 0;
+
+  always @(posedge core_clk) begin
+    if (!reset_done) begin
+      reset_low_edges <= (core_rst_n === 1'b0) ? reset_low_edges + 1 : 0;
+      reset_done <= (core_rst_n === 1'b0) && (reset_low_edges + 1 >= RESET_EDGES);
+    end
+  end
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    if (seen_valid === 1'b1 && seen_ready === 1'b1) begin
+    if (reset_done && seen_valid === 1'b1 && seen_ready === 1'b1) begin
       take(seen_data);
     end
     if (seen_ready === 1'b0) begin
