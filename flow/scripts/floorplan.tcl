@@ -270,9 +270,11 @@ set length 0.256
 set span [expr {[llength $ingress] * $step}]
 set y [expr {$notch_y + ($height - $notch_y - $span) / 2}]
 set y [expr {0.016 + round(($y - 0.016) / $pitch) * $pitch}]
+# The deck bars M6 shapes whose width is an even multiple of the minimum
+# (M6.W.3, 34 markers at these pins in run R2), so the pins are three wide
 foreach name $ingress {
   place_pin -pin_name $name -layer M6 -location [list [expr {$notch_x - $length / 2}] $y] \
-    -pin_size [list $length [expr {2 * [microns [$layer getWidth]]}]]
+    -pin_size [list $length [expr {3 * [microns [$layer getWidth]]}]]
   set y [expr {$y + $step}]
 }
 
