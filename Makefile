@@ -144,7 +144,7 @@ SIGNOFF_CORES ?= 6
 
 signoff: gds views
 	status=0; \
-	signoff run signoff/avp_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/avp_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	CHECK_STAGE=final CHECK_DB=$(BUILD)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.odb --work $(BUILD)/scan_shift || status=1; \
