@@ -58,9 +58,23 @@ foreach inst [$block getInsts] {
     lappend masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -macro -name macros -cells [lsort -unique $masters] \
+set masters   [lsort -unique $masters]
+set regfiles  [lsearch -all -inline -glob $masters fakeregfile_*]
+set memories  [lsearch -all -inline -not -glob $masters fakeregfile_*]
+
+define_pdn_grid -macro -name macros -cells $memories \
   -orient {R0 MY} -halo [list $halo $halo $halo $halo] -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch 0.078
+
+# A register file is only 8.36 um wide, so one or two gather straps of each
+# supply cross it and carry its whole current along up to 10 um of 0.16 um
+# M7 to the M8 straps. Wide M7 straps of its own replace the gather straps
+# over it: three VDD and four VSS.
+define_pdn_grid -macro -name regfiles -cells $regfiles \
+  -orient {R0 MY} -halo [list $halo $halo $halo $halo] -voltage_domains CORE
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.716 -pitch 2.52 -offset 0.6
+add_pdn_connect -grid regfiles -layers {M4 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8}
 
 pdngen
 
