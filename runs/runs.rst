@@ -10,7 +10,9 @@ Every flow run of the full design is listed below, oldest first. Slack is at the
 SS corner for setup and the FF corner for hold, in the func mode, with OCV and
 the specification's uncertainty. Before the clock tree the clocks are ideal, so
 hold figures there only show the work left for the tree stage. Area counts the
-standard cells without taps. A dash means that the stage was not reached.
+standard cells without taps. DRC counts the detailed router's violations for
+R1 and the sign-off deck's markers from R2 on. A dash means that the stage was
+not reached.
 
 ===  ==========  =========  ========  ========  =========  ========  ===  ==========  =========
 Run  RTL commit  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -20,6 +22,7 @@ P2   draft       placement  -254.7    -38,586   -11.6      --        --   7,354 
 P3   draft       placement  -23.7     -246      -11.6      --        --   7,362       section 2
 P4   522b011     placement  -6.2      -115      -11.8      --        --   7,632       section 6
 R1   draft       route      -99.5     -11,700   -6.9       0         0    not read    section 7
+R2   843e2ab     route      -66.9     -4,142    -9.4       0         34   8,127       section 9
 ===  ==========  =========  ========  ========  =========  ========  ===  ==========  =========
 
 P1 and P2 placed without setup repair. P3 is P2's netlist with ``repair_timing``
@@ -269,3 +272,110 @@ coverage.
 Known gaps of the stages: no repair after detailed routing, no hold repair in
 the shift mode, and ``scan_en`` left unbuffered at placement (the clock-tree
 stage buffers it).
+
+==================================================
+8 Trial: the descend compare taken out of the loop
+==================================================
+
+The walker's one-cycle header loop (registered key, compare with every match
+entry, descend, next header select) is the critical path at every stage. A
+trial in a scratch tree computed the descend hit one cycle early for both
+candidate keys (the step key and the descend key) and registered the one that
+the descend select picks, so that the loop starts from a flop. A match entry
+load then leaves the registered hit stale for one cycle, so the walker held
+two cycles instead of one on each load. The figures below are from synthesis
+at the flow's settings and OpenSTA at SS with no wires.
+
+==========================================  ============  ====================================================
+Version                                     Cells         Worst path in u_avw at SS, unplaced
+==========================================  ============  ====================================================
+commit 843e2ab                              55,350        +56.1 ps (ring pointer through take); loop +147.5 ps
+both candidates compared, one skip shifter  not counted   -156 ps, take to skip shifter to compare
+with a second skip shifter                  not counted   -135 ps, descend candidate
+compare split in four registered parts      not counted   -9 ps
+Diameter-form inputs, third protocol copy   59,762        +11.2 ps, position to skip shifter to compare
+==========================================  ============  ====================================================
+
+The bench (16 runs), the latency bench and the mutant check passed on the last
+version, and a temporary shadow compare found no difference from the held
+key's compare in about 25,000 Diameter takes. The loop itself fell to 220 ps
+of slack, but the compare moved onto the shifter paths that form the candidate
+keys, and the walker's worst path ended 45 ps worse than before, for 4,412
+more cells (8%). The entry-load case had no directed test. The trial was not
+taken into the design, and the RTL stays as it is. This counts as the first
+attempt at the walker loop.
+
+=====================================
+9 First route of the full design (R2)
+=====================================
+
+R2 took the design of commit 843e2ab (the RTL of commit 522b011, 16 match
+entries) through placement, the clock tree, routing and GDS with the stages of
+that commit, and ran the whole sign-off on the result. Its first routing stage
+stopped in the incremental global route that follows the repair on routed
+estimates.
+
+::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (232, 149) usage=65535 limit=3300
+  Error: route.tcl, 56 GRT-0228
+
+A usage of 65535 is a wrapped counter, not congestion: the first global route
+of the same database had ended with no overflow and at most 36.5% usage on M2.
+The repaired design is now routed again whole (18 s) instead of incrementally,
+and the second attempt of R2 routed with no overflow. The detailed router
+ended with no violation after 3,174 s for the whole stage. Slack at each step
+is listed below (func mode, SS for setup and FF for hold).
+
+=====================================  ===================  ================
+Point                                  Setup WNS / TNS      Hold WNS
+=====================================  ===================  ================
+placement, end of setup repair         -0.9 / -0.9 ps       ideal clocks
+after the clock tree and repair        -22.7 / -389 ps      +4.2 ps
+global route, before repair            -82.8 / -7,260 ps    -13.8 ps
+global route, after repair             -36.2 / -1,881 ps    +0.5 ps
+routed, extracted                      -66.9 / -4,142 ps    -9.4 ps
+=====================================  ===================  ================
+
+The whole sign-off on R2 (a scratch configuration with the unread inputs
+listed and the core reset copy named by its flop) gave the results below.
+Checks that only failed because their old row in signoff/pending had nothing
+left to cover are counted as passed here.
+
+=============  ======  ===========================================================
+Check          Result  Figure or cause
+=============  ======  ===========================================================
+slack          fail    setup -66.9 ps in func and capture at SS (228 endpoints),
+                       ``u_txt/update_status[2]`` through a 102-load select buffer
+                       to ``record_data[149]``; hold -7.2 ps at FF into the FIFO
+                       macro; shift hold -50.8 ps from ``scan_in[0]``
+electrical     fail    75 to 101 slew misses in ``u_txt`` (0.447 ns against
+                       0.32 at SS), 58 ports with no buffer
+gatesim        fail    every run failed at 1.41 ns: the bench took a record
+                       before the reset had passed its synchroniser
+rtl            fail    741 RTL registers without a partner in the netlist, 132
+                       registers proved different, 236 undecided
+crossings      fail    ``fabric_rst_n`` named in a [[crossing]] made the pin
+                       asynchronous at all 81 of its loads
+ir             fail    VDD 6.33% (44.3 mV) and VSS 2.23% at the two ingress
+                       register files
+drc            fail    34 M6.W.3 markers at the ingress pins (98 of 486
+                       windows drawn)
+others         pass    equiv, lvs (metal and vias traced; the kit has no LVS
+                       deck), routing (no router violation), antenna (the kit
+                       has no rule), grid, structure, placement, macros, clocks,
+                       power, parasitics, corners, sdc, constrained,
+                       exceptions, bench, mutants, coverage and size
+=============  ======  ===========================================================
+
+Power from the workload was 134.1 mW, of which 110.8 mW is in the macros'
+Liberty views (5.9 mW a register file, 3.0 mW a RAM). The static drop adds
+the 4 mW a macro of the locked limits to that, so each macro is taken at 7.0
+to 9.9 mW. Routed cell area was 8,126.6 um2 and wire length 576,071 um.
+
+Fixes that followed: the record monitor waits for the first reset (gatesim then
+passed 24 of 24 runs on R2's netlists), the core copy of the fabric reset
+starts from a fabric flop, port buffers and per-mode hold repair after the tree
+(commit 4533fdb), a repair stage after detailed routing, and ingress pins
+three minimum widths tall on M6. The register files' supply and the rtl
+correspondence are open.
