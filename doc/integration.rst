@@ -88,26 +88,29 @@ fifteen macros.
 6 Hand-off views
 ================
 
-The views below are to be built from the block's routed database into
-``build/handoff/``. None of them is committed. The Makefile has no target for
-them yet, so none has been delivered.
+``make views`` writes the views below from the final database into
+``build/avp_slice/views/``, and ``make gds`` writes the GDS into
+``build/avp_slice/``. None of them is committed. Run R3 wrote all of them
+(runs/runs.rst, section 10). The flow loads the slow and fast corners
+only, so the block gets those two timing views, and only the func mode's
+constraints are written. A typical view and the test modes' constraints are
+not yet built.
 
-============  =============================  ==============================================================
-View          File                           Content
-============  =============================  ==============================================================
-GDS           ``avp_slice.gds``              layout, macros merged
-LEF           ``avp_slice.lef``              abstract with pins and blockages on M1 to M9
-Liberty       ``avp_slice_SS.lib``,          timing model for each corner, each written in its own session
-              ``avp_slice_TT.lib``,          from constraints without a driving cell
-              ``avp_slice_FF.lib``
-netlist       ``avp_slice.v``                final netlist with scan chains
-SPEF          ``avp_slice_SS.spef``, ...     extracted parasitics for each corner
-SDC           ``avp_slice_func.sdc``, ...    constraints of the modes func, capture and shift
-============  =============================  ==============================================================
+=======  =============================================  =============================================================
+View     File                                           Content
+=======  =============================================  =============================================================
+GDS      ``final.gds``                                  layout from the final database, macros as their LEF abstracts
+LEF      ``views/avp_slice.lef``                        abstract with pins and blockages
+Liberty  ``views/avp_slice_slow.lib``, ``_fast.lib``    timing model of the SS and FF corners
+netlist  ``views/avp_slice.v``                          final netlist with scan chains, without taps and fill
+SPEF     ``views/avp_slice_slow.spef``, ``_fast.spef``  extracted parasitics (one set of rules serves both corners)
+SDC      ``views/avp_slice_func.sdc``                   constraints of the func mode
+=======  =============================================  =============================================================
 
-Each corner's Liberty file is written alone because a session with several
-corners loaded puts the slow clock-to-output into the fast view, which hides
-hold misses at the top. The SRAM views are typical only, so every timing arc
+Each corner's Liberty file is written in a session of its own, from
+constraints without a driving cell, because a session with several corners
+loaded puts the slow clock-to-output into the fast view, which hides hold
+misses at the top. The SRAM views are typical only, so every timing arc
 that passes a macro is an estimate.
 
 =============

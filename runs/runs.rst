@@ -23,6 +23,7 @@ P3   draft       placement  -23.7     -246      -11.6      --        --   7,362 
 P4   522b011     placement  -6.2      -115      -11.8      --        --   7,632       section 6
 R1   draft       route      -99.5     -11,700   -6.9       0         0    not read    section 7
 R2   843e2ab     route      -66.9     -4,142    -9.4       0         34   8,127       section 9
+R3   6ed567d     GDS        -38.6     -1,399    +3.1       0         0    8,280       section 10
 ===  ==========  =========  ========  ========  =========  ========  ===  ==========  =========
 
 P1 and P2 placed without setup repair. P3 is P2's netlist with ``repair_timing``
@@ -379,3 +380,123 @@ starts from a fabric flop, port buffers and per-mode hold repair after the tree
 (commit 4533fdb), a repair stage after detailed routing, and ingress pins
 three minimum widths tall on M6. The register files' supply and the rtl
 correspondence are open.
+
+====================================================
+10 The frozen design from a clean checkout (R3)
+====================================================
+
+R3 is the first run of ``make signoff`` on the frozen RTL. It started from a
+fresh clone of commit 4533fdb, which built synthesis, the floorplan, the power
+grid, scan, placement and the clock tree. The clone then moved forward to
+commit cd8bd46 before its routing stage began, which adds the ECO stage, the
+views and the own checks to the Makefile and routes the repaired design again
+whole, and to commit 9532d4f (the bench fix for gate-level runs) before the
+sign-off command ran. No stage that had already run saw a changed input, so
+the stage hashes kept it. Each stage ran on 8 threads and the sign-off on 6.
+
+Synthesis gave 7,053.5 um2 of cells with 8,066 flops, which fixed the outline
+at 268.920 x 179.280 um (section 16 of the specification). Every port met a
+buffer, and the chains were 1,125, 1,124 x 6 and 197 flops, with chain 7
+ending on ``u_reg.u_fabric.scratch[4]``. Step times were synthesis 99 s,
+floorplan 13 s, power grid 53 s, scan 15 s, placement 1,016 s, clock tree
+1,841 s and routing 3,655 s.
+
+The slack at each step is listed below (func mode; setup at SS, hold at FF).
+
+=======================================  ===================  ================
+Point                                    Setup WNS / TNS      Hold WNS
+=======================================  ===================  ================
+placement, estimated                     -33.0 / -1,167 ps    ideal clocks
+clock tree built                         -65.8 / -4,867 ps    -48.1 ps
+after setup and per-mode hold repair     -40.4 / -2,821 ps    +11.0 ps
+global route, before repair              -61.9 / -7,854 ps    -7.4 ps
+global route, after repair               -62.6 / -7,554 ps    0.0 ps
+routed, extracted                        -41.7 / -2,465 ps    -6.8 ps
+ECO repair, estimates on changed nets    -23.0 / -413 ps      +5.0 ps
+ECO, routed and extracted again         -38.6 / -1,399 ps    +3.1 ps
+=======================================  ===================  ================
+
+The ECO stage repaired 197 slew misses and setup to -23.0 ps on estimates, and
+hold in each mode with a 5 ps margin. Its detailed route then stopped at once.
+
+::
+
+  [ERROR DRT-1231] Pin u_ext/address_byte\[0\]\[5\]$_SDFFCE_PN0P_/SE does not have access point
+  attempt 1 stopped with DRT-1231: 61154 signal nets to route again
+
+The second attempt routed the whole block again from the kept guides with no
+violation, but moved setup back to -38.6 ps and left 49 slew misses (the stage
+took 3,015 s). The sign-off command then reported the results below, on 6
+threads, with the ingress pins still two minimum widths tall and the power grid
+of commit 4533fdb.
+
+=============  ======  ===========================================================
+Check          Result  Figure or cause
+=============  ======  ===========================================================
+slack          fail    setup -38.6 ps at SS in func and capture (146 endpoints,
+                       -1.399 ns in all), ``u_avw/radius_step`` through the
+                       descend shifter's 104-load select to ``key_vendor[4]``;
+                       hold met in all three modes at every corner (+3.1 ps)
+electrical     fail    12 slew misses at SS, 20 at TT and 48 at FF, worst
+                       0.347 ns in ``u_avw/u_descend_shift``; every port buffered
+ir             fail    VDD 4.65% (32.5 mV), VSS 2.22% at the ingress register
+                       files
+rtl            fail    741 RTL registers without a partner, 132 proved
+                       different, 237 undecided
+record         fail    no runs/signoff.csv (the run did not pass ``--record``)
+others         pass    gatesim (24 runs on both netlists), equiv, crossings,
+                       structure, lvs (metal and vias traced), drc (98 of 486
+                       windows drawn), routing, antenna (no rule in the kit),
+                       grid, placement, macros, clocks, power (134.3 mW),
+                       parasitics, corners, sdc, constrained, exceptions,
+                       bench, coverage, mutants and size
+=============  ======  ===========================================================
+
+The project's own checks of ``make signoff`` all passed: the floorplan check
+on the placed database (utilization 52.01% over the L, SLVT 22.6%) and on the
+final one (SLVT 21.8%, 53.49% utilization, empty notch, pins, macros and
+chains), the scan shift simulation through all eight chains of the final
+netlist, the four-state run and the latency bench (4 cycles on 6,884 key
+writes). The clock tree on the final database is listed below.
+
+==========================  ========  =======  ========  =======
+Clock and sinks             SS mean   SS skew  FF mean   FF skew
+==========================  ========  =======  ========  =======
+``core_clk`` flops          342.6 ps  52.4 ps  174.6 ps  44.9 ps
+``core_clk`` SRAM clocks    389.7 ps  44.8 ps  201.5 ps  33.0 ps
+``fabric_clk``              159.5 ps  9.0 ps   76.2 ps   4.1 ps
+==========================  ========  =======  ========  =======
+
+Excerpts of the reports are in ``runs/r3/`` (worst setup and hold paths,
+congestion, ECO figures and clocks, the sign-off verdict and the own checks),
+and the routed layout is ``r3_routed.png``. The M6 pin width of commit
+f2d48e2 and the register files' straps of commit 233e49a came after R3 and
+are not yet routed. R2's draw of DRC windows found 34 M6.W.3 markers at the
+same pins, so the draw of R3 is taken to have missed them.
+
+=============
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 6ed567d, the last commit that changes ``rtl/``. Its
+last change started the core copy of the fabric reset from a fabric flop, which
+the crossings report of run R1 called for. The trial of section 8 was not taken.
+From commit c98919b on, CI runs the sign-off coverage check with the bench,
+lock, design and mutant checks. The bench reaches 99.8% of the lines and 99.5%
+of the branches (1,214 of 1,216 lines and 567 of 570 branches), with no
+exclusion. The items not reached are listed below. Transfers end only when the
+handshake is idle and the minimum reset lengths clear it, so the first cannot
+be reached; no case reached the third, which also needs two extract requests
+in back-to-back cycles.
+
+============================================  ===========================================================
+Item                                          Reason
+============================================  ===========================================================
+``avp_reg_fabric.sv`` line 157, else arm      needs a new transfer while the last handshake is unfinished
+``avp_reg_fabric.sv`` lines 180-181, default  no input leads to an unused state code
+``avp_avw_queue.sv`` line 112, queue full     needs the walker two messages ahead of the extractor
+============================================  ===========================================================
+
+The outline was frozen with the RTL (bounding box 268.920 x 179.280 um, see
+section 16 of the specification). After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit.
