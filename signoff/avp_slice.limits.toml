@@ -94,3 +94,18 @@ min    = 10544.7
 [[goal]]
 figure = "bench_ingress_beat_rate_pct"
 min    = 100.0
+
+# Outline frozen with the RTL: the L's bounding box, 268.920 x 179.280 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 48212.0
+
+# AVP headers taken per 100 core cycles over a header-bound stretch.
+[[goal]]
+figure = "bench_walker_header_rate_pct"
+min    = 100.0
+
+# Core cycles between table operations in the table-bound run.
+[[goal]]
+figure = "bench_table_op_interval_cycles"
+max    = 2.0
