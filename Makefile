@@ -54,7 +54,7 @@ openroad = $(ORFS) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
 # ---------------------------------------------------------------------------
 
 synth:
-	$(call stage,synth,design.json $(RTL) $(SETTINGS),$(BUILD)/1_synth.v,\
+	$(call stage,synth,design.json $(RTL) $(SETTINGS) flow/scripts/synth_names.tcl,$(BUILD)/1_synth.v,\
 	  $(ORFS) clean_synth && $(ORFS) synth && cp $(BUILD)/orfs/results/asap7/avp_slice/base/1_2_yosys.v $(BUILD)/1_synth.v)
 
 floorplan: synth

@@ -61,6 +61,9 @@ export ABC_AREA       = 0
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 
+# Flops keep the RTL's register names for the equivalence proof
+export SYNTH_CANONICALIZE_TCL  = flow/scripts/synth_names.tcl
+
 # ---------------------------------------------------------------------------
 # Floorplan, power grid and placement
 # ---------------------------------------------------------------------------
