@@ -973,10 +973,11 @@ Run                Content                                                      
 ``workload``       sustained mix of Diameter CCR/CCA and ULR/ULA with grouped AVPs and       ``ingress_beat_rate_pct``, at
                    RADIUS Access and Accounting with VSAs, 20,000 cycles or more, gives      least 100
                    the activity for power
-``walker``         many small items, nesting that closes several levels on one byte          ``walker_header_rate_pct``
-                   (Subscription-Id 443 with 444 and 450, 456 > 446 > 421), VSAs, a RADIUS
+``walker``         many small items, nesting that closes several levels on one byte          ``walker_header_rate_pct``, at
+                   (Subscription-Id 443 with 444 and 450, 456 > 446 > 421), VSAs, a RADIUS   least 100
                    header that reads as a Diameter header, match writes to indices 16,
-                   47, 48 and 63 that are ignored
+                   47, 48 and 63 that are ignored, then a header-bound stretch in a phase
+                   of its own
 ``table``          back-to-back 20-byte messages for 10,000 cycles or more, every match      ``table_op_interval_cycles``, 2,
                    entry tried with an item of its own protocol and one of the other         and ``ingress_beat_rate_pct``
 ``collide``        same-set operations at distances 2, 4, 6 and more, retransmission,
@@ -984,7 +985,8 @@ Run                Content                                                      
                    peers with one hop-by-hop ID
 ``backpressure``   random ``in_valid`` gaps, ``rec_ready`` low for long stretches, FIFO
                    full, no loss or duplicate
-``malformed``      every rule of section 6.3 among good messages
+``malformed``      every rule of section 6.3 among good messages, and a Diameter message
+                   cut short behind the header of its last AVP between header-dense answers
 ``ahb``            every register, reset values, access types, unmapped addresses, wrong
                    size, counters against the model, ``irq``
 ``match_update``   repeated entry rewrites under matching traffic
@@ -997,6 +999,41 @@ Run                Content                                                      
 ``reset_all``      both resets at their minimum lengths, together, from a random start
                    state and at each cycle of a crossing transfer
 =================  ========================================================================  =================================
+
+The walker figure is taken over a header-bound stretch, in which the walker
+sets the pace and neither the ingress nor the table does. The stretch repeats
+one pair of requests 24 times without idle cycles, and their answers follow it.
+The first is a Diameter CCR of minimum-size AVPs (8 bytes, or 12 with V) with
+grouped AVPs nested to four levels. Its groups close together and one by one,
+and it holds a descending AVP at depth 4 and empty groups. The second is a
+RADIUS Accounting-Request of Vendor-Specific attributes that hold from none to
+124 minimum sub-attributes (2 bytes), among minimum attributes. Every repeat has
+the same lengths and items, 86 beats and 417 headers.
+
+A header is taken in the cycle in which the walker takes an item of section 6.2.
+The items are every Diameter AVP at any depth, grouped and descending AVPs
+included, every RADIUS attribute at level 0, Vendor-Specific attributes included,
+and every sub-attribute. Message headers are not items, and the contents of an
+AVP that is not entered are not taken.
+
+``walker_header_rate_pct`` is 100 times the headers of whole repeats over their
+core cycles. The cycles are counted from the cycle in which the walker takes the
+first header of the first repeat to the cycle in which it takes the first header
+of the repeat after the last one. Messages are combined by adding their headers
+and all the cycles between them, so that each entry into the next message counts
+once, with any cycle that it loses. With one header a cycle the cycles equal the
+headers, as they do from the first take to the last take inclusive, and the
+figure is 100.00.
+
+The testbench does not see the walker, so it measures at the ingress port. While
+the ingress buffer is full, a beat is accepted only after the walker has passed
+one, so identical repeats are accepted at the walker's period. The testbench
+uses the repeats whose last beat had to wait for ``in_ready``, at least nine in a
+row, and counts the cycles between the edges that accept the last beats of the
+first and the last of them. ``stretch.hex`` of the case gives the first beat of
+the stretch, the beats and messages of a repeat and the number of repeats. The
+testbench counts the headers of a repeat with its own walk and fails when the
+repeats differ.
 
 A separate latency bench (``tests/latency/``) looks inside the table and prints
 ``table_latency_cycles``, which must not exceed 6. The macro wrappers assert that

@@ -30,6 +30,12 @@ match_update/updates.hex
     rewrites match entry 7 or 9 between its configured content and its
     updated content. The bench may stop at any point of the list.
 
+walker/stretch.hex
+    Four 32-bit lines that locate the header-bound stretch: the index of its
+    first beat in beats.hex, the beats of one repeat, the messages of one
+    repeat and the number of repeats. The repeats follow one another without
+    idle cycles, and every repeat has the same lengths and item layout.
+
 match_update/alternatives.hex
     One 260-bit line per line of records.hex, in the same order and format:
     the record that results when its message used the updated contents of
@@ -345,6 +351,17 @@ class Outgoing:
     phase_break: bool = False
 
 
+@dataclass
+class Stretch:
+    first: int
+    beats: int
+    messages: int
+    repeats: int
+
+    def encode(self):
+        return [self.first, self.beats, self.messages, self.repeats]
+
+
 class Case:
     def __init__(self, name, seed, timestamp=0x00400000, settle=0):
         self.name = name
@@ -358,6 +375,7 @@ class Case:
         self.empty_phases = False
         self.sustained = False
         self.sweep = []
+        self.stretch = None
 
     def write(self, address, data):
         self.config.append((address, data & 0xFFFFFFFF))
@@ -1192,7 +1210,86 @@ def walker():
                           radius_attribute(ATTR_CALLING_STATION_ID, person.msisdn[:length].encode())]
             send_pair(radius_pair(network.radius_access[0], ACCESS_REQUEST, attributes + following,
                                   ACCESS_REJECT, []))
+
+    # header-bound stretch in a phase of its own
+    case.phase(0, case.phases[0].timestamp)
+    case.stretch = header_bound_stretch(case, flow, network.radius_accounting[0])
     return case
+
+
+def dense_diameter_avps():
+    """Minimum-size AVPs with groups nested to four levels."""
+    def plain():
+        return diameter_avp(AVP_RATING_GROUP)
+
+    def vendor():
+        return diameter_avp(AVP_RAT_TYPE, vendor=VENDOR_3GPP)
+
+    def credit(*children):
+        return diameter_group(AVP_MULTIPLE_SERVICES_CREDIT_CONTROL, list(children))
+
+    def used(*children):
+        return diameter_group(AVP_USED_SERVICE_UNIT, list(children))
+
+    def profile(code, *children):
+        return diameter_group(code, list(children), VENDOR_3GPP)
+
+    avps = [plain(), plain(), vendor(), plain(), vendor(), vendor(), plain()]
+
+    # four levels that close on one byte
+    avps.append(credit(plain(), used(plain(), credit(plain(), used(plain(), plain())))))
+    avps.extend([plain(), vendor(), plain()])
+
+    # four levels that close one by one, with a descending AVP at depth four
+    avps.append(credit(used(credit(used(plain(), credit(plain(), plain()), vendor()), plain()), vendor()), plain()))
+
+    # empty groups are stepped over
+    avps.extend([credit(), used(), plain(), vendor()])
+
+    # vendor groups to four levels, three closing together
+    avps.append(profile(AVP_SUBSCRIPTION_DATA, vendor(), profile(
+        AVP_APN_CONFIGURATION_PROFILE, vendor(), profile(
+            AVP_APN_CONFIGURATION, plain(), profile(AVP_EPS_SUBSCRIBED_QOS_PROFILE, vendor(), plain()))),
+        plain()))
+    avps.extend([plain(), plain(), vendor(), plain()])
+    avps.append(credit(used(credit(used(vendor())))))
+    avps.extend([vendor(), plain(), plain(), plain(), vendor(), plain()])
+    return avps
+
+
+def dense_radius_attributes():
+    """Vendor-Specific attributes of minimum sub-attributes, among minimum attributes."""
+    kinds = (VSA_NSAPI, VSA_SELECTION_MODE, VSA_RAT_TYPE, VSA_PDP_TYPE)
+    attributes = []
+    for index, count in enumerate((1, 2, 3, 0, 5, 8, 13, 124, 40, 124, 2, 21)):
+        subs = [radius_sub_attribute(kinds[(index + number) % 4]) for number in range(count)]
+        attributes.append(radius_vsa(VENDOR_3GPP, subs))
+        if index % 3 == 2:
+            attributes.append(radius_attribute(ATTR_CLASS))
+    return attributes
+
+
+def header_bound_stretch(case, flow, radius_flow, repeats=24):
+    """Repeats of one Diameter and one RADIUS request with nothing but headers, then their answers.
+
+    Every repeat has the same bytes apart from its identifiers, so it has the
+    same beats and headers. The bench measures the walker over whole repeats
+    while the ingress buffer is full."""
+    rng = case.random
+    first = len(case_beats(case))
+    avps = dense_diameter_avps()
+    attributes = dense_radius_attributes()
+    transactions = []
+    for _ in range(repeats):
+        diameter = diameter_pair(flow, CMD_CREDIT_CONTROL, APP_CREDIT_CONTROL, avps, [])
+        radius = radius_pair(radius_flow, ACCOUNTING_REQUEST, attributes, ACCOUNTING_RESPONSE, [])
+        for transaction in (diameter, radius):
+            send_request(case, transaction)
+            transactions.append(transaction)
+    repeat_beats = (len(case_beats(case)) - first) // repeats
+    for transaction in transactions:
+        send_answer(case, transaction)
+    return Stretch(first, repeat_beats, 2, repeats)
 
 
 # ---------------------------------------------------------------------------
@@ -1721,6 +1818,22 @@ def malformed():
     send_answer(case, transaction)
     for _ in range(20):
         good()
+
+    # A message cut short as above between header-dense answers, which keep
+    # the ingress buffer full, so the walker enters the next one straight
+    # after the drop
+    def dense_answers(count):
+        for number in range(count):
+            if number % 2:
+                case.send(radius_message(ACCOUNTING_RESPONSE, rng.randrange(256), dense_radius_attributes(),
+                                         rng.randbytes(16)), r_meta)
+            else:
+                case.send(diameter(dense_diameter_avps(), request=False), d_meta)
+
+    for cut in (48, 96):
+        dense_answers(3)
+        case.send(long_diameter[:cut], d_meta)
+        dense_answers(2)
     return case
 
 
@@ -2226,6 +2339,9 @@ def write_case(case, directory):
         write_file(directory / "alternatives.hex", [record.encode() for record in alternative.records], 65)
         writes = [(address << 32) | data for address, data in case.updates]
         write_file(directory / "updates.hex", writes + [UPDATE_END], 11)
+
+    if case.stretch is not None:
+        write_file(directory / "stretch.hex", case.stretch.encode(), 8)
 
     cycles, backlog = estimate(case, beats, reference)
     return {

@@ -636,6 +636,7 @@ module avp_tb;
       if (!taken) begin
         return;
       end
+      note_stretch_beat(i);
       if (u_case.beats[i][166]) begin
         messages_sent++;
       end
@@ -702,49 +703,39 @@ module avp_tb;
   // Figures
   // -------------------------------------------------------------------------
 
-  // Figures are taken over a window after a warm-up of WARMUP_CYCLES cycles
-  // with in_valid high.
+  // The ingress and table figures are taken over a window after a warm-up
+  // of WARMUP_CYCLES cycles with in_valid high.
   //   ingress_beat_rate_pct: 100 times the beats taken over the cycles with
   //     in_valid high, from the warm-up to the last beat. Idle gaps of the
   //     case and phase waits have in_valid low and are not counted.
-  //   walker_header_rate_pct: 100 times the AVP, attribute and sub-attribute
-  //     headers of the messages finished in the window (MESSAGES plus
-  //     MALFORMED, read over AHB at both ends) over its core cycles. The
-  //     window opens and closes at samples taken while the source is being
-  //     stalled, so the walker has work throughout.
   //   table_op_interval_cycles: core cycles of the window over the table
   //     operations in it (REQUESTS plus ANSWERS at both ends).
+  //   walker_header_rate_pct: 100 times the headers of whole repeats of the
+  //     case's header-bound stretch over the cycles between the edges that
+  //     take the last beats of the repeats at both ends. A repeat counts only
+  //     when its last beat waited for in_ready. With the ingress buffer full
+  //     a beat is taken only for one that the walker has passed, so identical
+  //     repeats are taken at the walker's period.
   longint window_offered [2];
   longint window_accepted [2];
   longint window_cycle [2];
-  logic [31:0] window_done [2];
   logic [31:0] window_operations [2];
-  bit window_closed;
 
   task automatic snapshot(int index);
-    logic [31:0] good;
-    logic [31:0] bad;
     logic [31:0] requests;
     logic [31:0] answers;
-    read_core(MESSAGES, good);
-    read_core(MALFORMED, bad);
     read_core(REQUESTS, requests);
     read_core(ANSWERS, answers);
     window_cycle[index] = core_cycles;
     window_offered[index] = u_ingress.offered;
     window_accepted[index] = u_ingress.accepted;
-    window_done[index] = good + bad;
     window_operations[index] = requests + answers;
   endtask
 
-  task automatic open_window(bit backlogged);
+  task automatic open_window();
     longint base;
     base = u_ingress.offered;
     while (u_ingress.offered - base < WARMUP_CYCLES && !traffic_done) begin
-      @(posedge core_clk);
-    end
-    // the walker figure needs a backlog, shown by a stalled source
-    while (backlogged && !traffic_done && u_ingress.cycle - u_ingress.last_stall_cycle > 64) begin
       @(posedge core_clk);
     end
     snapshot(0);
@@ -758,6 +749,81 @@ module avp_tb;
     end
     return 100.0 * real'(window_accepted[1] - window_accepted[0]) / real'(offered);
   endfunction
+
+  // Edge that took the last beat of each repeat of the stretch, and whether
+  // in_ready had refused it first
+  localparam int MIN_MEASURED_REPEATS = 8;
+
+  longint repeat_cycle [u_case.MAX_REPEATS];
+  bit repeat_full [u_case.MAX_REPEATS];
+  bit repeat_seen [u_case.MAX_REPEATS];
+
+  task automatic note_stretch_beat(int index);
+    int offset;
+    int number;
+    offset = index - u_case.stretch_first + 1;
+    if (!u_case.has_stretch || offset <= 0 || offset % u_case.stretch_beats != 0) begin
+      return;
+    end
+    number = offset / u_case.stretch_beats - 1;
+    if (number < u_case.stretch_repeats) begin
+      repeat_cycle[number] = u_ingress.cycle;
+      repeat_full[number] = (u_ingress.last_waits > 0);
+      repeat_seen[number] = 1;
+    end
+  endtask
+
+  task automatic walker_figure();
+    int headers;
+    int first;
+    int last;
+    longint cycles;
+    longint shortest;
+    longint longest;
+    if (!u_case.has_stretch) begin
+      fail("the walker case has no header-bound stretch");
+      return;
+    end
+    headers = u_case.stretch_headers();
+    if (headers <= 0) begin
+      fail("the repeats of the stretch differ in beats, messages or headers");
+      return;
+    end
+    first = -1;
+    last = -1;
+    for (int r = 0; r < u_case.stretch_repeats; r++) begin
+      if (!repeat_seen[r]) begin
+        fail($sformatf("repeat %0d of the stretch was not taken", r));
+        return;
+      end
+      if (repeat_full[r]) begin
+        if (first < 0) begin
+          first = r;
+        end
+        last = r;
+      end
+    end
+    if (first < 0 || last - first < MIN_MEASURED_REPEATS) begin
+      fail($sformatf("the ingress buffer was full at the end of repeats %0d to %0d only, %0d needed",
+                     first, last, MIN_MEASURED_REPEATS + 1));
+      return;
+    end
+    shortest = repeat_cycle[first + 1] - repeat_cycle[first];
+    longest = shortest;
+    for (int r = first + 1; r <= last; r++) begin
+      if (!repeat_full[r]) begin
+        fail($sformatf("the ingress buffer was not full at the end of repeat %0d", r));
+      end
+      cycles = repeat_cycle[r] - repeat_cycle[r - 1];
+      shortest = (cycles < shortest) ? cycles : shortest;
+      longest = (cycles > longest) ? cycles : longest;
+    end
+    cycles = repeat_cycle[last] - repeat_cycle[first];
+    $display("walker stretch: repeats %0d to %0d of %0d, %0d beats and %0d headers a repeat, %0d to %0d cycles a repeat",
+             first, last, u_case.stretch_repeats, u_case.stretch_beats, headers, shortest, longest);
+    $display("walker stretch: %0d headers in %0d cycles", (last - first) * headers, cycles);
+    $display("FIGURE walker_header_rate_pct %0.2f", 100.0 * real'((last - first) * headers) / real'(cycles));
+  endtask
 
   task automatic run_measured(int kind);
     bit completed;
@@ -776,58 +842,36 @@ module avp_tb;
         branch_done[2] = 1;
       end
       begin
-        open_window(kind == 1);
-        // the walker window closes at the last sample taken with the source
-        // stalled, so the walker had work in all of it
-        window_closed = 0;
-        while (kind == 1 && !traffic_done) begin
-          repeat (256) begin
-            @(posedge core_clk);
-          end
-          if (!traffic_done && u_ingress.cycle - u_ingress.last_stall_cycle <= 64) begin
-            snapshot(1);
-            window_closed = 1;
-          end
+        // register reads would share the stretch with the walker
+        if (kind != 1) begin
+          open_window();
         end
         branch_done[3] = 1;
       end
     join_none
     wait (branch_done[2] && branch_done[3]);
-    if (!window_closed) begin
-      snapshot(1);
-    end
     if (!completed) begin
       fail("traffic did not complete");
-    end
-    if (window_offered[1] - window_offered[0] < WARMUP_CYCLES) begin
-      note($sformatf("measured window holds only %0d offered cycles", window_offered[1] - window_offered[0]));
     end
 
     case (kind)
       0: begin
+        snapshot(1);
+        if (window_offered[1] - window_offered[0] < WARMUP_CYCLES) begin
+          note($sformatf("measured window holds only %0d offered cycles", window_offered[1] - window_offered[0]));
+        end
         $display("FIGURE ingress_beat_rate_pct %0.2f", beat_rate());
         $display("FIGURE cycles %0d", core_cycles);
       end
       1: begin
-        longint headers;
-        longint cycles;
-        u_case.walk_all();
-        cycles = window_cycle[1] - window_cycle[0];
-        if (window_done[1] > 32'(u_case.message_count) || window_done[0] > window_done[1] || cycles <= 0) begin
-          fail($sformatf("walker window counts %0d to %0d messages", window_done[0], window_done[1]));
-        end else begin
-          // headers per 100 cycles while the walker is never starved
-          headers = u_case.header_prefix[window_done[1]] - u_case.header_prefix[window_done[0]];
-          $display("walker window: messages %0d to %0d, %0d headers in %0d cycles", window_done[0],
-                   window_done[1], headers, cycles);
-          if (!window_closed) begin
-            note("the source was never stalled after the warm-up, so the walker may have waited");
-          end
-          $display("FIGURE walker_header_rate_pct %0.2f", 100.0 * real'(headers) / real'(cycles));
-        end
+        walker_figure();
       end
       default: begin
         longint cycles;
+        snapshot(1);
+        if (window_offered[1] - window_offered[0] < WARMUP_CYCLES) begin
+          note($sformatf("measured window holds only %0d offered cycles", window_offered[1] - window_offered[0]));
+        end
         cycles = window_cycle[1] - window_cycle[0];
         if (window_operations[1] <= window_operations[0]) begin
           fail("no table operation in the measured window");

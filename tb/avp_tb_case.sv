@@ -25,6 +25,16 @@ module avp_tb_case;
   logic [31:0]  phase_records [0:MAX_PHASES-1];
   logic [43:0]  updates [0:MAX_CONFIG-1];
 
+  // header-bound stretch of the walker case, from stretch.hex
+  localparam int MAX_REPEATS = 256;
+
+  logic [31:0]  stretch [0:3];
+  bit has_stretch;
+  int stretch_first;
+  int stretch_beats;
+  int stretch_messages;
+  int stretch_repeats;
+
   int beat_count;
   int record_count;
   int phase_count;
@@ -49,7 +59,6 @@ module avp_tb_case;
   // walk results
   int headers     [0:MAX_MESSAGES-1];
   bit well_formed [0:MAX_MESSAGES-1];
-  longint header_prefix [0:MAX_MESSAGES];
   bit walked;
 
   // Diameter AVP keys seen, and those that lie before any digest AVP
@@ -122,6 +131,21 @@ module avp_tb_case;
       $readmemh({directory, "/updates.hex"}, updates);
       while (update_count < MAX_CONFIG && updates[update_count] != '1) begin
         update_count++;
+      end
+    end
+
+    has_stretch = file_exists({directory, "/stretch.hex"});
+    if (has_stretch) begin
+      $readmemh({directory, "/stretch.hex"}, stretch, 0, 3);
+      stretch_first    = int'(stretch[0]);
+      stretch_beats    = int'(stretch[1]);
+      stretch_messages = int'(stretch[2]);
+      stretch_repeats  = int'(stretch[3]);
+      if (stretch_beats < 1 || stretch_repeats > MAX_REPEATS
+          || stretch_first + stretch_beats * stretch_repeats > beat_count) begin
+        fail($sformatf("stretch of %0d repeats of %0d beats from beat %0d lies outside the case",
+                       stretch_repeats, stretch_beats, stretch_first));
+        return;
       end
     end
 
@@ -410,14 +434,51 @@ module avp_tb_case;
     end
     avp_seen.delete();
     avp_sensitive.delete();
-    header_prefix[0] = 0;
     for (int m = 0; m < message_count; m++) begin
       walk_message(m, total, good);
       headers[m] = total;
       well_formed[m] = good;
-      header_prefix[m + 1] = header_prefix[m] + longint'(total);
     end
     walked = 1;
+  endfunction
+
+  // Headers of one repeat of the stretch, from the walk of each message.
+  // Every repeat must have the same beats, messages and headers, else -1.
+  function automatic int stretch_headers();
+    int first_message;
+    int total;
+    int count;
+    walk_all();
+    first_message = -1;
+    for (int m = 0; m < message_count; m++) begin
+      if (message_first[m] == stretch_first) begin
+        first_message = m;
+      end
+    end
+    if (first_message < 0 || first_message + stretch_messages * stretch_repeats > message_count) begin
+      return -1;
+    end
+    total = -1;
+    for (int r = 0; r < stretch_repeats; r++) begin
+      int first;
+      first = first_message + r * stretch_messages;
+      if (message_first[first] != stretch_first + r * stretch_beats
+          || message_last[first + stretch_messages - 1] != stretch_first + (r + 1) * stretch_beats - 1) begin
+        return -1;
+      end
+      count = 0;
+      for (int m = first; m < first + stretch_messages; m++) begin
+        if (!well_formed[m]) begin
+          return -1;
+        end
+        count += headers[m];
+      end
+      if (total >= 0 && count != total) begin
+        return -1;
+      end
+      total = count;
+    end
+    return total;
   endfunction
 
   function automatic int well_formed_count();

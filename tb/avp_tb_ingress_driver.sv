@@ -23,7 +23,7 @@ module avp_tb_ingress_driver (
   longint cycle = 0;
   longint offered = 0;
   longint accepted = 0;
-  longint last_stall_cycle = -1;
+  int last_waits = 0;
   bit abort = 0;
   bit junk_when_idle = 0;
 
@@ -55,8 +55,6 @@ module avp_tb_ingress_driver (
       offered <= offered + 1;
       if (seen_ready === 1'b1) begin
         accepted <= accepted + 1;
-      end else begin
-        last_stall_cycle <= cycle;
       end
     end
   end
@@ -86,7 +84,8 @@ module avp_tb_ingress_driver (
   endtask
 
   // Offers one beat from the current edge and returns at the edge that takes
-  // it, or at the first edge after abort is raised.
+  // it, or at the first edge after abort is raised. last_waits counts the
+  // edges at which it was refused.
   task automatic offer(logic [167:0] beat, output bit taken);
     int waits;
     present(beat);
@@ -108,6 +107,7 @@ module avp_tb_ingress_driver (
         break;
       end
     end
+    last_waits = waits;
     withdraw();
   endtask
 
