@@ -56,6 +56,45 @@ foreach inst [$block getInsts] {
 puts "macros taken off the tree: [dict size $macro_pins]"
 
 # ---------------------------------------------------------------------------
+# Walker branch
+# ---------------------------------------------------------------------------
+
+# The walker's header loop closes in one cycle through its own registers. On
+# the stock tree they hung from six branches, and R3's worst path launched
+# 73 ps after it captured. The walker's ungated flops move to a net of their
+# own under one root buffer at their centre, so the builder gives them a
+# compact subtree of their own and sees its root as one sink of the main tree.
+set walker_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set core_net [[$block findBTerm core_clk] getNet]
+set walker_sinks {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {![string match u_avw/* $name] || [string match u_avw/u_match* $name] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend walker_sinks $iterm
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set walker_root [odb::dbInst_create $block $walker_master clkbuf_walker_root]
+set walker_net [odb::dbNet_create $block clknet_walker]
+$walker_net setSigType CLOCK
+[$walker_root findITerm A] connect $core_net
+[$walker_root findITerm Y] connect $walker_net
+foreach iterm $walker_sinks {
+  $iterm disconnect
+  $iterm connect $walker_net
+}
+set count [llength $walker_sinks]
+$walker_root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+$walker_root setPlacementStatus PLACED
+puts "walker flops on their own branch: $count"
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 
@@ -278,6 +317,166 @@ foreach leaf $gated_leaves {
 }
 puts "gated leaves: [llength $gated_leaves], split: $split, buffers added: $added"
 
+# ---------------------------------------------------------------------------
+# Subtree latency
+# ---------------------------------------------------------------------------
+
+# The builder balances a subtree below a clock gate or the walker root from an
+# estimate of its delay, which left the walker 65 ps early and the gated
+# groups up to 55 ps late or 30 ps early at placement. Each subtree is set
+# against the mean arrival of the free core flops at the slow corner. A late
+# one moves up one level of the tree if that brings it nearer, and an early
+# one gets BUFx4 delay buffers ahead of its root.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Core flops by the root of their subtree
+set free_pins {}
+set subtrees [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  if {[get_full_name [get_property $pin clocks]] ne "core_clk"} {
+    continue
+  }
+  set root ""
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {[llength [$net getBTerms]] || $driver eq ""} {
+      break
+    }
+    if {[$driver getName] eq "clkbuf_walker_root" || [string match ICG* [[$driver getMaster] getName]]} {
+      set root [$driver getName]
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$root eq ""} {
+    lappend free_pins $pin
+  } else {
+    dict lappend subtrees $root $pin
+  }
+}
+set target [mean_arrival $free_pins]
+puts [format "free core flops %d, mean arrival %.1f ps at the slow corner" [llength $free_pins] $target]
+
+# Each subtree's root pin and the mean arrival of its flops. The parasitics
+# are estimated again once for each round of changes, not for each subtree.
+proc root_pin {block name} {
+  set root [$block findInst $name]
+  set iterm [$root findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$root findITerm CLK]
+  }
+  return $iterm
+}
+
+set before [dict create]
+dict for {name pins} $subtrees {
+  dict set before $name [mean_arrival $pins]
+}
+
+# Late subtrees one level up
+set moved [dict create]
+dict for {name pins} $subtrees {
+  set iterm [root_pin $block $name]
+  set upper [net_driver [$iterm getNet]]
+  if {[dict get $before $name] > $target + 6.0 && $upper ne "" && [$upper findITerm A] ne "NULL"} {
+    dict set moved $name [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [[$upper findITerm A] getNet]
+  }
+}
+estimate_parasitics -placement
+set undone 0
+dict for {name net} $moved {
+  set arrival [mean_arrival [dict get $subtrees $name]]
+  if {abs($arrival - $target) >= abs([dict get $before $name] - $target)} {
+    set iterm [root_pin $block $name]
+    $iterm disconnect
+    $iterm connect $net
+    dict unset moved $name
+    incr undone
+  }
+}
+if {$undone} {
+  estimate_parasitics -placement
+}
+
+# Early subtrees: one delay buffer each, then as many more as that buffer's
+# delay says
+set ::delay_master BUFx4_ASAP7_75t_L
+set ::delay_count 0
+set added [dict create]
+proc add_delay {block name count} {
+  set units [$block getDbUnitsPerMicron]
+  set iterm [root_pin $block $name]
+  set pin [get_pins $name/[[$iterm getMTerm] getName]]
+  lassign [[$block findInst $name] getLocation] x y
+  set base [regsub -all {[^A-Za-z0-9_]+} $name _]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::delay_master -net [get_nets [[$iterm getNet] getName]] \
+      -load_pins $pin -buffer_name clkbuf_delay_${base}_$::delay_count \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    incr ::delay_count
+  }
+}
+set first [dict create]
+dict for {name pins} $subtrees {
+  set arrival [mean_arrival $pins]
+  if {$arrival < $target - 6.0} {
+    dict set first $name $arrival
+    add_delay $block $name 1
+    dict set added $name 1
+  }
+}
+estimate_parasitics -placement
+set more 0
+dict for {name arrival} $first {
+  set now [mean_arrival [dict get $subtrees $name]]
+  set step [expr {max($now - $arrival, 5.0)}]
+  set count [expr {min(int(round(($target - $now) / $step)), 10)}]
+  if {$count > 0} {
+    add_delay $block $name $count
+    dict incr added $name $count
+    incr more
+  }
+}
+if {$more} {
+  estimate_parasitics -placement
+}
+
+dict for {name pins} $subtrees {
+  puts [format "%-52s %4d flops %6.1f -> %6.1f ps, moved up %d, delay buffers %d" \
+    $name [llength $pins] [dict get $before $name] [mean_arrival $pins] \
+    [dict exists $moved $name] [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]]
+}
+
 global_connect
 detailed_placement
 
@@ -306,6 +505,55 @@ report_slack "tree built"
 # Setup in the functional mode at the slow corner first
 repair_timing -setup -skip_pin_swap -repair_tns 100
 report_slack "setup repair"
+
+# ---------------------------------------------------------------------------
+# SLVT on the worst paths
+# ---------------------------------------------------------------------------
+
+# R3's walker loop ran mostly through LVT and RVT cells while SLVT stood at
+# 21.8% of the cells against the 35% limit. Each logic cell on a setup path
+# within 15 ps of failing takes its SLVT twin, while SLVT stays under 30% of
+# the logic cells. Flops and clock cells keep their flavour.
+proc logic_cell_count {block} {
+  set logic 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr logic
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $logic $slvt]
+}
+
+lassign [logic_cell_count $block] logic_cells slvt_cells
+set slvt_limit [expr {int(0.30 * $logic_cells)}]
+set swapped 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 4000 -endpoint_path_count 1 -slack_max 15] {
+  foreach point [get_property $path points] {
+    set inst [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$inst eq "" || $slvt_cells >= $slvt_limit} {
+      continue
+    }
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $cell -> base] || [regexp {^(DFF|SDF|ICG)} $cell]} {
+      continue
+    }
+    set twin [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+    if {$twin eq ""} {
+      continue
+    }
+    replace_cell $inst $twin
+    incr slvt_cells
+    incr swapped
+  }
+}
+puts "cells swapped to SLVT: $swapped, SLVT now $slvt_cells of $logic_cells"
+report_slack "slvt"
 
 # Hold in each mode in turn, at both corners, with a margin for the step
 # from estimated to extracted parasitics. Each mode's constraints are read
