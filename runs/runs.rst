@@ -444,13 +444,23 @@ ir             fail    VDD 4.65% (32.5 mV), VSS 2.22% at the ingress register
 rtl            fail    741 RTL registers without a partner, 132 proved
                        different, 237 undecided
 record         fail    no runs/signoff.csv (the run did not pass ``--record``)
-others         pass    gatesim (24 runs on both netlists), equiv, crossings,
+others         pass    on every item: gatesim (24 runs on both netlists), equiv, crossings,
                        structure, lvs (metal and vias traced), drc (98 of 486
                        windows drawn), routing, antenna (no rule in the kit),
                        grid, placement, macros, clocks, power (134.3 mW),
                        parasitics, corners, sdc, constrained, exceptions,
                        bench, coverage, mutants and size
 =============  ======  ===========================================================
+
+The verdict line names fifteen more checks as failed: gatesim, equiv,
+structure, crossings, placement, macros, grid, routing, antenna, power, drc,
+lvs, corners, parasitics and clocks. Each failed only on its row in
+``signoff/pending``, under which nothing failed any more, so the command asked
+for the row to be removed (``nothing fails under the pending row
+avp_slice:antenna: remove the row``). Every other item of these checks passed.
+The rows were removed in commit 9ce1ebf. ``runs/r3/signoff.txt`` holds the
+command's output from its first line to the verdict, unfiltered, with every
+``fail`` line.
 
 The project's own checks of ``make signoff`` all passed: the floorplan check
 on the placed database (utilization 52.01% over the L, SLVT 22.6%) and on the
