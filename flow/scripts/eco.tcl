@@ -99,7 +99,10 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-repair_design
+# Sign-off extracts the wires again and times a typical corner too, and the
+# rerouted nets keep only estimates here, so slew and capacitance are
+# repaired to 90% of the Liberty limits
+repair_design -slew_margin 10 -cap_margin 10
 report_figures "design"
 
 # Removing a buffer merges two routed nets, which the incremental global
@@ -161,16 +164,107 @@ dict for {name pins} $signatures_after {
 }
 puts "nets changed: $rerouted routed ones to route again"
 
+# ---------------------------------------------------------------------------
+# Wires that end on a pin at a worker edge
+# ---------------------------------------------------------------------------
+
+# The detailed router cuts wires at the edges of its workers, 7 GCells square
+# and aligned to the grid in its first pass, and drops the piece of a cut wire
+# that lies over the net's own pin. The wire then ends on the pin exactly at
+# the edge. The first incremental pass visits every worker, and one that sees
+# such an end without any of the pin's access points inside it stops with
+# DRT-1231 (net31497 at u_ext/address_byte[0][5] SE on run R3's database,
+# 11 um from the nearest changed cell). These nets are routed again as well.
+proc on_own_pin {iterm layer x y} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] left bottom
+  set orient [$inst getOrient]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      set x1 [$box xMin]
+      set x2 [$box xMax]
+      set y1 [$box yMin]
+      set y2 [$box yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      if {$x >= $left + $x1 && $x <= $left + $x2 && $y >= $bottom + $y1 && $y <= $bottom + $y2} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set gcells [$block getGCellGrid]
+set edges_x [dict create]
+set edges_y [dict create]
+set grid_x [$gcells getGridX]
+set grid_y [$gcells getGridY]
+for {set i 0} {$i < [llength $grid_x]} {incr i 7} {
+  dict set edges_x [lindex $grid_x $i] 1
+}
+for {set i 0} {$i < [llength $grid_y]} {incr i 7} {
+  dict set edges_y [lindex $grid_y $i] 1
+}
+
+set edge_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set ends {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+        lappend ends [list [$decoder getLayer] $x $y]
+      }
+    }
+  }
+  set hit ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    foreach end $ends {
+      lassign $end layer x y
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]
+          && [on_own_pin $iterm $layer $x $y]} {
+        set hit "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+    if {$hit ne ""} {
+      break
+    }
+  }
+  if {$hit ne ""} {
+    puts "wire of [$net getName] ends on $hit at a worker edge"
+    odb::dbWire_destroy $wire
+    incr edge_nets
+  }
+}
+puts "nets ending on a pin at a worker edge: $edge_nets to route again"
+
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# On a routed block the router can stop with DRT-1231 on a pin of a net that
-# the repair did not touch. Removing only the named nets stopped twice more
-# on run R1's database, so the second attempt removes every signal wire and
-# routes the whole block again from the kept guides.
+# A DRT-1231 stop that the search above did not foresee costs only the wire of
+# the named pin's net. Removing every signal wire instead, as run R3 did,
+# routed the whole block again and lost most of the setup repair.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -184,18 +278,23 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt == 2 || ![regexp {DRT-1231} $log]} {
+  if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
     error $message
   }
-  set removed 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
+  set split [string last / $pin]
+  set owner [string range $pin 0 [expr {$split - 1}]]
+  set term [string range $pin [expr {$split + 1}] end]
+  if {$owner eq "PIN"} {
+    set net [[$block findBTerm $term] getNet]
+  } else {
+    set net [[[$block findInst $owner] findITerm $term] getNet]
   }
-  puts "attempt $attempt stopped with DRT-1231: $removed signal nets to route again"
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error $message
+  }
+  odb::dbWire_destroy $wire
+  puts "attempt $attempt stopped with DRT-1231 at $pin: wire of [$net getName] removed"
 }
 
 check_antennas
