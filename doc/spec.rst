@@ -311,6 +311,13 @@ next position closes, several in one cycle when they end on the same byte. The
 depth counts the open levels, and at depth 4 a descending AVP is stepped over
 whole.
 
+Two byte shifters select the next header from the beat window, one for the
+step past the item and one for entering it. The descend shifter moves by the
+offset of pos within its beat and then by hlen (6, 8 or 12 bytes), and each of
+its selects comes straight from flops that copy pos, the protocol and the
+vendor flag for it alone. In run R3 a single select, computed through the hlen
+adder and buffered to 104 loads, was the worst setup path (-38.6 ps at SS).
+
 6.3 Malformed messages
 ----------------------
 
@@ -385,6 +392,14 @@ An entry is written whole in one core cycle by ``MATCH_WRITE``, with its code an
 vendor staged beforehand in ``MATCH_CODE`` and ``MATCH_VENDOR``. The walker takes
 no header in that cycle. Each item therefore uses the whole old entry or the
 whole new one, for its descend decision and its action alike.
+
+The readback passes two core flops beside the table, one for the index from
+``MATCH_SELECT`` and one for the selected entry, so it follows a new index two
+core cycles later and an entry write one cycle later. The handshake keeps two
+register accesses at least six core cycles apart, so a readback always sees a
+write or a select that ended before it. The flops take the index decode and the
+wires toward the register block out of the cycle of the table read, after a
+read-back path of -225 ps at global route in run R1.
 
 ==============================
 8 Summary, key and records

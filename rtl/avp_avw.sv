@@ -155,6 +155,20 @@ module avp_avw #(
         head_bits <= head_next;
     end
 
+    // Vendor flag copies: AVP header decode and descend lead
+    logic vendor_flag;
+    logic descend_vendor;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        vendor_flag <= head_next[39];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        descend_vendor <= head_next[39];
+    end
+
     always_comb begin
         for (int j = 0; j < 12; j++) begin
             head_byte[j] = head_bits[8*j +: 8];
@@ -209,7 +223,7 @@ module avp_avw #(
     logic [23:0] diameter_length;
     logic [3:0]  diameter_header_length;
 
-    assign diameter_vendor_flag   = head_byte[4][7];
+    assign diameter_vendor_flag   = vendor_flag;
     assign diameter_length        = {head_byte[5], head_byte[6], head_byte[7]};
     assign diameter_header_length = diameter_vendor_flag ? 4'd12 : 4'd8;
 
@@ -591,7 +605,9 @@ module avp_avw #(
     // selects between their outputs.
     logic [5:0]  skip_place;
     logic        skip_in_reach;
-    logic [5:0]  descend_place;
+    logic [3:0]  descend_offset;
+    logic        descend_radius;
+    logic [2:0]  descend_lead;
     logic [95:0] skip_header;
     logic [95:0] descend_header;
     logic        skip_complete;
@@ -607,7 +623,11 @@ module avp_avw #(
         end
     end
 
-    assign descend_place = {1'b0, cross_descend, next_descend[3:0]};
+    // The descend header starts at next_descend, the walk position plus the
+    // header length. Its shifter takes the two apart, each from flops of its
+    // own, because radius_step and the length adder ahead of one select with
+    // a hundred loads were the worst path of the walker loop.
+    assign descend_lead = {~descend_radius & descend_vendor, ~descend_radius & ~descend_vendor, descend_radius};
 
     avp_avw_shift #(
         .BEATS (4)
@@ -616,17 +636,21 @@ module avp_avw #(
         .present  (present),
         .ended    (ended_before),
         .place    (skip_place),
+        .lead     (3'd0),
         .header   (skip_header),
         .complete (skip_complete)
     );
 
     avp_avw_shift #(
-        .BEATS (3)
+        .BEATS      (3),
+        .PLACE_BITS (4),
+        .LEAD       (1'b1)
     ) u_descend_shift (
         .window   (window[383:0]),
         .present  (present[2:0]),
         .ended    (ended_before[2:0]),
-        .place    (descend_place),
+        .place    (descend_offset),
+        .lead     (descend_lead),
         .header   (descend_header),
         .complete (descend_complete)
     );
@@ -727,7 +751,9 @@ module avp_avw #(
         end
     end
 
-    // Protocol copies: control and step select
+    // Protocol copies: control, step select and descend lead. Synthesis
+    // merges equal flops, so every copy carries keep.
+    (* keep *)
     always_ff @(posedge clk) begin
         if (enter) begin
             radius <= start_protocol;
@@ -738,6 +764,13 @@ module avp_avw #(
     always_ff @(posedge clk) begin
         if (enter) begin
             radius_step <= start_protocol;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (enter) begin
+            descend_radius <= start_protocol;
         end
     end
 
@@ -810,6 +843,8 @@ module avp_avw #(
         end
     end
 
+    // Walk position, with keep to stay apart from its descend copy
+    (* keep *)
     always_ff @(posedge clk) begin
         if (enter_group) begin
             position       <= next_descend;
@@ -823,6 +858,19 @@ module avp_avw #(
             position       <= next_skip;
             remaining      <= remaining_skip;
             remaining_less <= remaining_less_skip;
+        end
+    end
+
+    // Position copy for the descend shifter. The first item at byte 20 is
+    // byte 4 of its beat.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (enter_group) begin
+            descend_offset <= next_descend[3:0];
+        end else if (enter_select) begin
+            descend_offset <= 4'd4;
+        end else if (take) begin
+            descend_offset <= next_skip[3:0];
         end
     end
 

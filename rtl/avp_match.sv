@@ -91,11 +91,20 @@ module avp_match #(
     // Read port
     // -----------------------------------------------------------------------
 
+    // The index and the read data pass a flop each beside the table, so the
+    // index decode and the long wires to the register block start at flops.
+    // The two cycles fit between register accesses, which the handshake keeps
+    // at least six core cycles apart.
     localparam int ReadEntries = 64;
 
+    logic [5:0]  read_index;
     logic [31:0] read_code   [ReadEntries];
     logic [31:0] read_vendor [ReadEntries];
     logic [5:0]  read_ctrl   [ReadEntries];
+
+    always_ff @(posedge clk) begin
+        read_index <= match_rd_index;
+    end
 
     always_comb begin
         for (int i = 0; i < ReadEntries; i++) begin
@@ -112,9 +121,11 @@ module avp_match #(
         end
     end
 
-    assign match_rd_code   = read_code[match_rd_index];
-    assign match_rd_vendor = read_vendor[match_rd_index];
-    assign match_rd_ctrl   = read_ctrl[match_rd_index];
+    always_ff @(posedge clk) begin
+        match_rd_code   <= read_code[read_index];
+        match_rd_vendor <= read_vendor[read_index];
+        match_rd_ctrl   <= read_ctrl[read_index];
+    end
 
     // -----------------------------------------------------------------------
     // Compare with the header key
