@@ -148,8 +148,32 @@ proc clock_root {net} {
   return [list "" $gated]
 }
 
+# Whether a clock net lies below the walker's root. The walker's subtree is
+# balanced on its own, so no macro joins it.
+proc under_walker {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return 0
+    }
+    if {[$driver getName] eq "clkbuf_walker_root"} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # Leaf nets of each clock: driven by a tree buffer, free of any clock gate,
-# with flop clock pins among their loads
+# outside the walker's subtree, with flop clock pins among their loads
 set leaves [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -168,7 +192,7 @@ foreach net [$block getNets] {
     continue
   }
   lassign [clock_root $net] clock gated
-  if {$clock eq "" || $gated} {
+  if {$clock eq "" || $gated || [under_walker $net]} {
     continue
   }
   lassign [$driver getLocation] leaf_x leaf_y

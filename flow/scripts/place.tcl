@@ -4,7 +4,7 @@
 
 source flow/scripts/load.tcl
 load_stage $::env(STAGE_DIR)/4_scan.odb
-set start [clock seconds]
+set stage_start [clock seconds]
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -16,15 +16,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The placer takes a region as a fence that no other cell may enter, which
 # leaves repair buffers nowhere to go, so the floorplan's regions guide the
 # start instead: each unit's cells begin spread over a box in its region, and
-# global placement goes on from there. Fractions are of the die. The match
-# table starts beside the walker's loop, because the register read-back drew
-# it into the south arm in P4, 150 um from the walker.
+# global placement goes on from there. Fractions are of the die.
 #                   x     y      width  height
 set guides [dict create \
   u_ing          {  0.42  0.62   0.06   0.30 } \
   u_hdr          {  0.34  0.58   0.08   0.30 } \
   u_avw          {  0.04  0.54   0.30   0.18 } \
-  u_avw/u_match  {  0.22  0.42   0.12   0.12 } \
   u_txt          {  0.50  0.04   0.46   0.20 } \
   u_ext          {  0.04  0.30   0.28   0.18 } \
   u_out          {  0.04  0.28   0.14   0.20 } \
@@ -39,9 +36,7 @@ foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
   }
-  if {[string match u_avw/u_match* [$inst getName]]} {
-    set unit u_avw/u_match
-  } elseif {![regexp {^(u_[a-z]+)[/.]} [$inst getName] -> unit] || ![dict exists $guides $unit]} {
+  if {![regexp {^(u_[a-z]+)[/.]} [$inst getName] -> unit] || ![dict exists $guides $unit]} {
     continue
   }
   lassign [dict get $guides $unit] x y width height
@@ -325,7 +320,7 @@ foreach members $chains {
 # repaired and the constraints are read again after it.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-puts "global placement and scan stitching: [expr {[clock seconds] - $start}] s"
+puts "global placement and scan stitching: [expr {[clock seconds] - $stage_start}] s"
 estimate_parasitics -placement
 repair_design
 read_sdc $::env(SDC_FILE)
@@ -333,9 +328,9 @@ estimate_parasitics -placement
 
 # Setup is repaired here as in the stock flow's post-placement step; hold
 # waits for the clock tree
-puts "design repair done at [expr {[clock seconds] - $start}] s"
+puts "design repair done at [expr {[clock seconds] - $stage_start}] s"
 repair_timing -setup -skip_pin_swap
-puts "setup repair done at [expr {[clock seconds] - $start}] s"
+puts "setup repair done at [expr {[clock seconds] - $stage_start}] s"
 detailed_placement
 check_placement -verbose
 
