@@ -903,49 +903,65 @@ The grid has these parts:
 - cell rails on M1 with M2 followpins over them, 18 nm wide, one rail of each
   net for every two rows (0.54 um),
 - a mesh of M8 horizontal and M9 vertical straps, 1.6 um wide, VDD and VSS
-  alternating, each net at a 20 um pitch,
-- via stacks from M2 to M9 where an M9 strap crosses a rail of its net,
-- a macro grid of M5 and M6 straps over each macro on its M4 supply pins,
-  stacked up to the M8 straps,
-- block supply pins on the M9 straps, along their whole length.
+  alternating, each net at a 20.16 um pitch,
+- M7 gather straps, 0.16 um wide, each net at a 5.04 um pitch, joined to the
+  rails below and to the M8 straps above,
+- over each 256x64 RAM and the 64x256 FIFO, its M4 supply stripes joined to
+  the M7 straps that cross it,
+- over each 128x64 register file, M7 straps of its own in place of the gather
+  straps, 0.544 um wide at a 2.52 um pitch (three of VDD and four of VSS over
+  its 8.36 um), joined to its M4 stripes and to the M8 straps,
+- block supply pins on the M9 straps, 13 shapes for each net.
 
-No strap enters the notch.
+No strap enters the notch. The via arrays between M2 and M7 and between M8
+and M9 use a wider cut pitch than the grid generator's own (0.078 and
+0.114 um), which keeps them at the spacing of the DRC deck.
 
-17.2 Pitch
+17.2 Load
+---------
+
+Sign-off takes each macro at its Liberty power plus the 4 mW that the limits
+file adds to it, 9.9 mW for a register file and 7.0 mW for a RAM. This is a
+stricter reading than 4 mW for each macro and the grid is sized for it. A
+register file then draws 14.1 mA at 0.70 V from an area of 8.36 x 33.6 um,
+the densest load in the block. The standard cells draw about 100 mW over the
+rest of the block (run R3 measured 134.3 mW for the whole block).
+
+17.3 Pitch
 ----------
 
-The load is the plan's 100 mW: 4 mW in each of the fifteen macros (60 mW) and
-40 mW in the standard cells. The cells draw 57 mA over the 23,455 um2 outside the
-macros, 2.4 uA/um2 on average, and twice that, 4.9 uA/um2, is assumed in the
-densest region. A rail serves 0.54 um of height and so carries 2.6 uA per um of
-its length. M1 and M2 in parallel give 27.9 ohm/um (70.4 and 46.2 ohm/um, the
-platform's wire figures, which are higher than the extraction rules' and so
-conservative).
-
 A rail fed from both ends by straps a pitch P apart drops i r P\ :sup:`2` / 8 at
-its middle. The rails alone would take the whole 14 mV at P = 39 um. At P = 20 um
-they drop 3.7 mV, which leaves room within the block's 7 mV for the via stacks
-and the macro feeds. The mesh therefore starts at 20 um. The rail drop scales
-with P\ :sup:`2`, and the first measured drop confirms or tightens the pitch.
+its middle. The cells draw 2.4 uA/um2 on average, and twice that, 4.9 uA/um2,
+is assumed in the densest region, so a rail that serves 0.54 um of height
+carries 2.6 uA per um of its length. M1 and M2 in parallel give 27.9 ohm/um
+(70.4 and 46.2 ohm/um, the platform's wire figures). At the 5.04 um pitch of
+the gather straps a rail drops 0.2 mV, and each gather strap then carries the
+rails' current a quarter of the mesh pitch to the nearest M8 strap of its net.
+The mesh pitch of 20.16 um keeps that distance to 5 um.
 
-The worst points at 20 um are estimated below. M8 straps have 0.25 ohm/um at
-1.6 um (0.4 ohm a square).
+17.4 Register file feed
+-----------------------
 
-=============================  =================================================  ========  ==============
-Point                          Parts                                              Estimate  Left of 7 mV
-=============================  =================================================  ========  ==============
-densest logic                  rail 3.7 mV, via stack 1.3 mV (53 uA through       5.0 mV    2.0 mV
-                               about 25 ohm)
-256x64 macro, 5.7 mA           two M8 straps of each net carry it to the          1.8 mV    5.2 mV for the
-                               nearest M9 strap, load spread over the span                  macro grid
-128x64 register file, 5.7 mA   two M8 straps of each net, load concentrated       3.6 mV    3.4 mV for the
-                                                                                            macro grid
-=============================  =================================================  ========  ==============
+A register file's current reaches the mesh only through the M7 straps that
+cross it, because the M8 straps of its net pass over it once or twice along its
+33.6 um height. The platform gives M7 12.5 ohm/um at its 32 nm minimum width,
+0.40 ohm a square.
 
-With only one M8 strap of each net across a register file its feed alone would
-reach 7.1 mV, which is why the register files are aligned to two. The macro
-grids are not estimated here. All figures are estimates until sign-off measures
-the drop at the workload's power.
+==========================  ==============================  ============================================
+Feed                        M7 of one net over the file     Drop at the far end of the file, 14.1 mA
+                                                            spread along 33.6 um
+==========================  ==============================  ============================================
+gather straps               one or two of 0.16 um, 2.5      over 30 mV where one strap of 33.6 um feeds
+                            ohm/um each                     from one end
+own straps                  three of 0.544 um, 0.25 ohm/um  9.4 mV over the 13.4 um end stretch past the
+                            together                        last M8 strap, 5.3 mV between two
+==========================  ==============================  ============================================
+
+A line that carries a current I spread evenly along a length L and is fed at
+one end drops I r L / 2, and fed at both ends I r L / 8. With gather straps
+alone, run R3 measured 32.5 mV (4.65%) at the register files. The own straps
+bring the estimate under the 14 mV limit. The rest of the block stays within
+the 7 mV share that section 17 gives it.
 
 =========
 18 Test

@@ -413,7 +413,7 @@ global route, before repair              -61.9 / -7,854 ps    -7.4 ps
 global route, after repair               -62.6 / -7,554 ps    0.0 ps
 routed, extracted                        -41.7 / -2,465 ps    -6.8 ps
 ECO repair, estimates on changed nets    -23.0 / -413 ps      +5.0 ps
-ECO, routed and extracted again         -38.6 / -1,399 ps    +3.1 ps
+ECO, routed and extracted again          -38.6 / -1,399 ps    +3.1 ps
 =======================================  ===================  ================
 
 The ECO stage repaired 197 slew misses and setup to -23.0 ps on estimates, and
@@ -510,3 +510,81 @@ Item                                          Reason
 The outline was frozen with the RTL (bounding box 268.920 x 179.280 um, see
 section 16 of the specification). After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit.
+
+After the freeze one RTL change was made for timing, in commit b15f414. The
+descend shifter of the walker takes its selects from flops of its own (a copy
+of the position's offset in its beat and a one-hot header length), where R3's
+worst path ran from ``radius_step`` through the length adder to one select
+buffered to 104 loads. The match table's read-back leaves the table through an
+index flop and a data flop. The bench, coverage and mutant checks pass on it.
+
+===================================
+12 Trials toward closure of R3
+===================================
+
+The trials below were judged at placement or after the clock tree on the R3
+database or on a first build of the closure commits (R4a, commit e51c7c5, 8
+threads), before the closing run.
+
+12.1 Clock tree for the walker's loop
+-------------------------------------
+
+R3's worst path launched at ``u_avw/radius_step`` 365.5 ps after the clock edge
+and captured at ``u_avw/key_vendor[4]`` at 292.2 ps, 73 ps of skew against a
+one-cycle loop. The two flops hung from different level-2 branches, and each
+level of the launch branch carried more load (a level-5 buffer with 14 loads
+and 34.6 fF against 12 and 18.0 fF). The tree was built again on R3's placed
+database, without repair, and timed on placement parasitics at the slow
+corner.
+
+==============================================  ===========  ===========  ==========
+Tree                                            Walker skew  Other skew   All flops
+==============================================  ===========  ===========  ==========
+stock, as in R3                                 36.9 ps      66.9 ps      69.1 ps
+walker flops on a root buffer of their own      9.5 ps       84.6 ps      123.8 ps
+the same, subtree latency set by delay buffers  9.5 ps       53.0 ps      63.8 ps
+==============================================  ===========  ===========  ==========
+
+With its own root the walker's 1,685 ungated flops get a compact subtree, 9.5 ps
+across. The builder hung that root on a leaf and balanced the rest of the tree
+against its estimate of the subtree, which left the walker 65 ps early. The
+flow therefore sets each subtree (the walker's and each clock gate's) against
+the mean arrival of the free flops, with BUFx4 delay buffers ahead of an early
+root and a move one level up for a late one, kept only where it comes nearer.
+The gated match entries remain up to 50 ps late on that database (no move
+brought them nearer). In R4a the walker came out 2 ps from the target with no
+delay buffer, and each match entry's gate took one buffer.
+
+12.2 Match table beside the walker
+----------------------------------
+
+R4a placed the match table 150 um from the walker again (cell centres at 190,
+31 um and 55, 100 um) and ended placement at -132.4 ps, on the loop from the
+walker's key through the compare and back, with two wires of about 130 ps:
+
+::
+
+  u_avw/key_vendor[11]$_DFF_P_/QN                   61.9
+  u_avw/_6972_/Y (INVx8_ASAP7_75t_SL)   38.4 fF    143.2
+  ... u_avw/u_match compare, 8 cells ...
+  u_avw/place26733/Y (BUFx24_ASAP7_75t_SL)           39.5
+  u_avw/_5828_/Y (AND4x1_ASAP7_75t_SL)   37.4 fF   129.0
+  ... u_avw/tag[2]$_SDFFE_PP0P_/D          -132.4 ps slack
+
+The table has 129 nets to the register block and 71 to the rest of the walker,
+so global placement draws it south. Three remedies were tried.
+
+==============================================  ==================================================
+Trial                                           Result
+==============================================  ==================================================
+start the table's cells beside the walker       moved away in global placement (R4a, -132.4 ps)
+(region guide)
+exclusive region of 1,580 um2 at the walker's   GPL-0302: the region's target density came out
+east side                                       at -0.10 and its overflow stayed at 1.15; stopped
+move the table's cells, in their order, into a  -328.8 ps: the walker's own cells were pushed out
+box of 1,900 um2 there after global placement,  of the box, and every loop register of the walker
+fixed, and place the rest again                 failed by 314 to 329 ps
+==============================================  ==================================================
+
+None was kept. The table's distance from the walker remains the main cause of
+setup misses at placement, and the closing run places it as R3 did.
