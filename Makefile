@@ -127,15 +127,43 @@ gds: eco
 	  $(ORFS) do-klayout_tech do-klayout do-gds-merged && \
 	  cp $(ORFS_RESULTS)/6_1_merged.gds $(BUILD)/final.gds)
 
-# Views for chip integration: abstract LEF, netlist, constraints of the
-# functional mode, and parasitics and a Liberty model of each corner. Each
-# model is written in a session that holds its corner alone.
-VIEWS := $(BUILD)/views
+# Views for chip integration: GDS, abstract LEF, netlists, parasitics, the
+# constraints of each mode and a Liberty model of each corner. Each model is
+# written in a session that holds its corner alone. Every view is then read
+# by its consumer, and the models' port slack is held to the flat run's; a
+# view that fails to read fails the target.
+VIEWS           := $(BUILD)/views
+VIEW_SCRIPTS    := flow/scripts/views.tcl flow/scripts/timing_model.tcl $(wildcard flow/scripts/view_*)
+VIEW_ENV        := VIEWS_DIR=$(VIEWS) STAGE_DIR=$(BUILD)
 
-views: eco
-	$(call stage,views,$(BUILD)/final.odb $(SETTINGS) flow/scripts/views.tcl flow/scripts/timing_model.tcl,$(VIEWS)/avp_slice_fast.lib,\
+# A model arc is one value without the block's own 5% derates, so its port
+# slack may be better than flat by up to 10% of the SS clock latency (34 ps).
+# core_rst_n is bounded by a maximum delay that ignores the clock latency,
+# which no arc carries, so it is left out of the comparison.
+VIEWS_MARGIN_PS    ?= 35
+VIEWS_ASYNCHRONOUS := core_rst_n
+
+views: eco gds
+	$(call stage,views,$(BUILD)/final.odb $(BUILD)/final.gds $(SETTINGS) $(VIEW_SCRIPTS),$(BUILD)/reports/views_ports_fast.txt,\
+	  mkdir -p $(BUILD)/reports && \
 	  $(call openroad,views,VIEWS_DIR=$(VIEWS)) && \
-	  for corner in slow fast; do $(call openroad,timing_model,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner) || exit 1; done)
+	  $(call openroad,view_lef,VIEWS_DIR=$(VIEWS)) && \
+	  for mode in func capture shift; do $(call openroad,view_sdc,VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode) || exit 1; done && \
+	  for corner in slow typical fast; do $(call openroad,timing_model,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner) || exit 1; done && \
+	  $(call openroad,view_read,VIEWS_DIR=$(VIEWS)) && \
+	  $(call openroad,view_power,VIEWS_DIR=$(VIEWS)) && \
+	  for mode in func capture shift; do \
+	    $(VIEW_ENV) VIEWS_CORNER=slow VIEWS_MODE=$$mode VIEWS_SDC=$(VIEWS)/avp_slice_$$mode.sdc \
+	      sta -no_splash -exit flow/scripts/view_flat.tcl || exit 1; done && \
+	  for corner in slow typical fast; do \
+	    $(VIEW_ENV) VIEWS_CORNER=$$corner VIEWS_MODE=func VIEWS_SDC=$(BUILD)/views_compare.sdc VIEWS_PORTS=$(BUILD)/views_ports_$$corner.txt \
+	      sta -no_splash -exit flow/scripts/view_flat.tcl || exit 1; \
+	    $(VIEW_ENV) VIEWS_CORNER=$$corner VIEWS_MARGIN=$(VIEWS_MARGIN_PS) VIEWS_ASYNCHRONOUS="$(VIEWS_ASYNCHRONOUS)" \
+	      sta -no_splash -exit flow/scripts/view_model.tcl || exit 1; done && \
+	  $(PYTHON) flow/scripts/view_gds.py $(BUILD)/final.gds $(VIEWS)/avp_slice.lef)
+	@grep -h -e "^macro avp_slice" -e "^OVERLAP" -e "^model " -e "read back clean" -e "reaches" -e "^mode " \
+	  -e "^parasitics on" -e "^ports at" -e "excluded:" -e "^top cell" -e "^notch" -e "^empty cell" \
+	  -e "^pin labels" -e "^M5 density" $(LOGS)/views.log
 
 # Every stage from the checkout to GDS and the views, then the sign-off
 # command and the project's own checks. It takes hours and runs outside CI.

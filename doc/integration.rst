@@ -13,13 +13,32 @@ its ingress, and sends its records to the DMA block across the slice. Its
 function, ports and registers are given in the AVP Slice Specification and the AVP
 Slice Interface.
 
-=======================
-2 Placement and pins
-=======================
+The views described here come from the final database of run R3
+(runs/runs.rst, section 10). That run ended SIGNOFF FAIL, and its open misses
+are listed in signoff/pending, so every timing figure below is that of a block
+that is not yet signed off.
 
-The outline is an L whose north-east quarter is left to the reassembler. The
-outline, the pin edges and the pin layers are given in the AVP Slice
-Specification, sections 16.1 and 16.4. The top places the block so that:
+====================================
+2 Outline, notch and abstract
+====================================
+
+2.1 Outline
+-----------
+
+The outline is an L whose north-east quarter is left to the reassembler. With the
+origin at the block's south-west corner, its corners are listed below.
+
+================================  ===================================================================================
+Item                              Value
+================================  ===================================================================================
+bounding box                      268.920 x 179.280 um
+notch (north-east quarter)        (134.460, 89.640) to (268.920, 179.280), 134.460 x 89.640 um
+corners of the L                  (0, 0), (268.92, 0), (268.92, 89.64), (134.46, 89.64), (134.46, 179.28), (0, 179.28)
+area of the L                     36,159.0 um2
+================================  ===================================================================================
+
+The notch belongs to the top and holds nothing of the block: no cell, wire,
+pin, obstruction or supply strap. The top places the block so that:
 
 - the reassembler lies in the notch, facing the ingress pins on the notch's
   inner vertical edge,
@@ -27,22 +46,116 @@ Specification, sections 16.1 and 16.4. The top places the block so that:
 - the AHB-Lite fabric, the timestamp source, the interrupt controller, the clocks,
   the resets and the scan ports reach the south edge.
 
-The block uses every layer from M1 to M9, so the top routes no signal across it.
-The notch belongs to the top and holds nothing of the block.
+The die in the database is the bounding box, with the notch held by a placement
+blockage and an obstruction on every layer (AVP Slice Specification, section
+16.1). A six-corner DIEAREA was tried on a copy of the R3 database, written in
+its DEF and read back by OpenROAD. The KLayout stream-out of the ``gds`` stage
+carried it as a six-corner outline on the DIEAREA layer (235/0), and the
+floorplan check passed on it, but that check reads only the bounding box and
+the sign-off checks were not run on it. The flow therefore keeps the box, and
+the L reaches the top through the OVERLAP shape of the LEF.
 
-=========
-3 Clocks
-=========
+2.2 Abstract
+------------
 
-``core_clk`` (0.940 ns) and ``fabric_clk`` (2.000 ns) are asynchronous to each
-other, and both run at 10 ns in scan shift. Each clock pin expects a driver no
-stronger than ``BUFx4_ASAP7_75t_R``. The block's budgets count from the mean
-clock arrival at its port registers, and its Liberty views give the clock latency
-to those registers at each corner. The top balances its own registers on the
-ingress, record, timestamp and AHB paths to that latency.
+``avp_slice.lef`` is written by ``flow/scripts/view_lef.tcl`` from the final
+database. Its contents are listed below.
+
+=====================  ==========================================================================
+Item                   Content
+=====================  ==========================================================================
+``SIZE``               268.920 BY 179.280, the bounding box, ``CLASS BLOCK``, origin at (0, 0)
+``OBS`` M1 to M8       the whole L, less a clearance of the layer's spacing around each pin
+``OBS`` M9             the L less the VDD and VSS straps, each with 1.0 um of clearance
+``OBS`` OVERLAP        one six-corner polygon, the L
+pins                   one rectangle each, on its own layer and edge (section 2.3)
+supply pins            the M9 straps of VDD and VSS (section 5)
+=====================  ==========================================================================
+
+The block routes signals on M1 to M7 and carries its supply mesh on M8 and M9,
+so the top routes no signal and no M8 across the L. Nothing of the block lies in
+the notch on any layer, so the reassembler and the top's wiring may use the
+notch freely. No layer above M9 is obstructed.
+
+The OVERLAP polygon is the last shape of the ``OBS`` section. The kit's
+technology LEF leaves its OVERLAP layer in a comment, and OpenROAD then drops the
+polygon with ODB-0176 (undefined layer) and skips the rest of the section, which
+is why it comes last. With the kit's LEF the top therefore sees the bounding box
+and the obstructions, and keeps the reassembler in the notch by its own
+floorplan. A top whose technology LEF declares ``LAYER OVERLAP TYPE OVERLAP``
+reads the L itself (section 6.2).
+
+2.3 Pins by edge and layer
+--------------------------
+
+Every signal pin sits on the outline of the L, on the layer listed below. The
+ingress pins are on the inner vertical edge of the notch (x = 134.460 um) and
+end on it, so the reassembler reaches them from inside the notch. The positions
+of single pins are in the LEF.
+
+===========================================  ====  =====  ==========================  ==============  ==============
+Ports                                        Pins  Layer  Edge                        Span (um)       Pin shape (um)
+===========================================  ====  =====  ==========================  ==============  ==============
+``in_*``, ``in_ready``                       169   M6     notch, inner vertical edge  y 91.2-177.3    0.256 x 0.064
+``rec_data``, ``rec_valid``, ``rec_ready``   258   M6     west                        y 61.1-126.9    0.069 x 0.032
+``ahb_*``, ``timestamp``, ``irq``            119   M5     south                       x 134.7-159.7   0.024 x 0.084
+``core_clk``, ``fabric_clk``                 2     M5     south                       x 137.0-159.9   0.024 x 0.084
+resets, ``scan_*``, ``test_mode``            20    M5     south                       x 134.5-161.4   0.024 x 0.084
+VDD, VSS                                     2     M9     straps over the L           see section 5   1.6 wide
+===========================================  ====  =====  ==========================  ==============  ==============
+
+The specification allows M4 as well as M6 on the vertical edges and M7 as well
+as M5 on the south edge (AVP Slice Specification, section 16.4). The pin placer
+of run R3 used M6 and M5 only. The ingress pins are three minimum widths tall,
+because the kit's deck bars M6 shapes of an even multiple of the minimum width.
+The clock pins carry ``USE CLOCK``.
+
+================================
+3 Clocks, resets and scan
+================================
+
+The clock, reset and test pins are summarized below, with the values that the
+SDC of each mode gives them.
+
+=================  ===========================  =========================================================
+Pin                Kind                         Requirement at the top
+=================  ===========================  =========================================================
+``core_clk``       clock, 0.940 ns (func,       setup uncertainty 28 ps, hold 8 ps, driver no stronger
+                   capture), 10 ns (shift)      than ``BUFx4_ASAP7_75t_R``
+``fabric_clk``     clock, 2.000 ns (func,       setup uncertainty 60 ps, hold 8 ps, asynchronous to
+                   capture), 10 ns (shift)      ``core_clk``
+``core_rst_n``     asynchronous reset, low      may change at any time, at most 0.94 ns to its
+                                                synchroniser, no hold check
+``fabric_rst_n``   AHB reset, low               released on a ``fabric_clk`` edge, 1.0 ns input budget
+``scan_en``        test, static                 0 in func and capture, 1 in shift
+``test_mode``      test, static                 0 in func, 1 in capture and shift
+``scan_in[7:0]``   scan data                    2.0 ns in shift, bits 0 to 6 on ``core_clk``, bit 7 on
+                                                ``fabric_clk``
+``scan_out[7:0]``  scan data                    as ``scan_in``
+=================  ===========================  =========================================================
+
+The block's budgets count from the mean clock arrival at its port registers,
+and its Liberty views give the clock latency to those registers at each corner.
+The top balances its own registers on the ingress, record, timestamp and AHB
+paths to that latency. The tree of run R3 on the final database is listed
+below.
+
+==========================  ========  =======  ========  =======
+Clock and sinks             SS mean   SS skew  FF mean   FF skew
+==========================  ========  =======  ========  =======
+``core_clk`` flops          342.6 ps  52.4 ps  174.6 ps  44.9 ps
+``core_clk`` SRAM clocks    389.7 ps  44.8 ps  201.5 ps  33.0 ps
+``fabric_clk``              159.5 ps  9.0 ps   76.2 ps   4.1 ps
+==========================  ========  =======  ========  =======
 
 The only crossings between the two clocks are inside the block, and its
 constraints bound them. The top adds no exception for them.
+
+The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. In run R3 chains 0
+to 6 held 1,125, 1,124, 1,124, 1,124, 1,124, 1,124 and 1,124 ``core_clk`` flops,
+and chain 7 held the 197 ``fabric_clk`` flops. The scan flops have only an
+inverted output, so a chain may invert its data, and the shift simulation takes
+each chain's polarity from the netlist.
 
 ====================================
 4 Resets and start-up sequence
@@ -73,45 +186,181 @@ mid-traffic, with the effects given in the AVP Slice Interface, section 9.
 5 Power
 =========
 
-The supply pins are the M9 straps of VDD and VSS, 1.6 um wide at a 20 um pitch
-for each net, along their whole length. The top feeds them from its bumps or
-continues them with its own M9 straps at the same pitch and offset, and runs no
-M8 over the block. The positions are in the LEF view.
+The supply pins are the M9 straps of VDD and VSS, 1.6 um wide, 13 of each net,
+each net at a pitch of 20.16 um. They are listed below. The straps east of the
+notch's west edge (x = 134.460 um) end at y = 88.640 um, below the notch.
+
+======  ======================================================  =====================
+Net     Strap left edges, x (um)                                Extent in y (um)
+======  ======================================================  =====================
+VDD     15.40, 35.56, 55.72, 75.88, 96.04, 116.20               1.071 to 178.280
+VDD     136.36, 156.52, 176.68, 196.84, 217.00, 237.16, 257.32  1.071 to 88.640
+VSS     5.32, 25.48, 45.64, 65.80, 85.96, 106.12, 126.28        1.071 to 178.209
+VSS     146.44, 166.60, 186.76, 206.92, 227.08, 247.24          1.071 to 88.640
+======  ======================================================  =====================
+
+The top feeds them from its bumps or continues them with its own M9 straps at
+the same pitch and offset, and runs no M8 over the block. The block's M8 straps
+join its M9 straps inside the L and are not pins. Every standard cell and macro
+of the power-aware netlist connects to both nets.
 
 The block's static drop is signed off at 2% per rail, measured from its M9 pins,
 and designed to 1% (AVP Slice Specification, section 17). The drop of the chip's
 grid up to those pins adds to the block's own, so the top's share of the chip
 limit must hold it. The plan estimates 100 mW for one block, 60 mW of it in the
-fifteen macros.
+fifteen macros. Run R3 measured 134.3 mW and a static drop of 4.65% on VDD at
+the ingress register files, which is an open miss (signoff/pending).
 
 ================
 6 Hand-off views
 ================
 
+6.1 Files
+---------
+
 ``make views`` writes the views below from the final database into
-``build/avp_slice/views/``, and ``make gds`` writes the GDS into
-``build/avp_slice/``. None of them is committed. Run R3 wrote all of them
-(runs/runs.rst, section 10). The flow loads the slow and fast corners
-only, so the block gets those two timing views, and only the func mode's
-constraints are written. A typical view and the test modes' constraints are
-not yet built.
+``build/avp_slice/views/``, and reads the GDS that ``make gds`` streams into
+``build/avp_slice/``. None of them is committed. Each was written and read back
+from a copy of the final database and GDS of run R3 (section 6.2).
 
-=======  =============================================  =============================================================
-View     File                                           Content
-=======  =============================================  =============================================================
-GDS      ``final.gds``                                  layout from the final database, macros as their LEF abstracts
-LEF      ``views/avp_slice.lef``                        abstract with pins and blockages
-Liberty  ``views/avp_slice_slow.lib``, ``_fast.lib``    timing model of the SS and FF corners
-netlist  ``views/avp_slice.v``                          final netlist with scan chains, without taps and fill
-SPEF     ``views/avp_slice_slow.spef``, ``_fast.spef``  extracted parasitics (one set of rules serves both corners)
-SDC      ``views/avp_slice_func.sdc``                   constraints of the func mode
-=======  =============================================  =============================================================
+=============  ==================================  ==============================================================
+View           File                                Content
+=============  ==================================  ==============================================================
+GDS            ``final.gds``                       layout from the final database, SRAMs as empty cells
+LEF            ``avp_slice.lef``                   abstract of the L (section 2.2)
+netlist        ``avp_slice.v``                     final netlist with scan chains, without taps, fill and decaps
+netlist        ``avp_slice_power.v``               the same with VDD and VSS ports and every cell's supply pins
+Liberty        ``avp_slice_slow.lib``              model at SS, 0.63 V, 100 C
+Liberty        ``avp_slice_typical.lib``           model at TT, 0.70 V, 25 C
+Liberty        ``avp_slice_fast.lib``              model at FF, 0.77 V, 0 C
+SPEF           ``avp_slice_slow.spef``,            extracted parasitics; the kit has one set of rules, so both
+               ``avp_slice_fast.spef``             files hold the same values
+SDC            ``avp_slice_func.sdc``,             constraints of each mode, standing alone
+               ``avp_slice_capture.sdc``,
+               ``avp_slice_shift.sdc``
+=============  ==================================  ==============================================================
 
-Each corner's Liberty file is written in a session of its own, from
-constraints without a driving cell, because a session with several corners
-loaded puts the slow clock-to-output into the fast view, which hides hold
-misses at the top. The SRAM views are typical only, so every timing arc
-that passes a macro is an estimate.
+Each SDC is written by OpenROAD from ``flow/avp_slice.sdc`` with its mode
+selected, after the clock tree, with the parasitics and all three corners
+loaded. The port budgets and clock uncertainties stand in it as numbers, and
+each port delay names the register nearest the mean clock arrival at every
+corner as its ``-reference_pin``. It needs no file of the flow or of the sign-off
+tool, and it keeps the derates, the input drivers and the output loads.
+
+Each Liberty model is written by ``write_timing_model`` in a session that loads
+its corner alone, because with several corners loaded the fast model takes the
+slow clock-to-output and hides hold misses at the top. The constraints that it
+is written from have no ``set_driving_cell``, because the tool would count the
+driver into every arc.
+
+6.2 Read-back
+-------------
+
+Every view is read once by its consumer, and a view that fails to read, or
+reads with a warning, fails ``make views``. The checks and their results on run
+R3's final database are listed below.
+
+=====================  ======================  ===========================================================================
+View                   Reader                  Result on R3
+=====================  ======================  ===========================================================================
+LEF                    OpenROAD                one BLOCK of 268.920 x 179.280 um with 570 pins; with the OVERLAP layer
+                                               declared, an L of 6 corners and 36,159.0 um2; obstructions cover 100% of
+                                               the L on M1 to M8 and 65.2% on M9; no shape in the notch; pins 169 on
+                                               the notch (M6), 258 west (M6), 141 south (M5), 13 straps each of VDD and
+                                               VSS (M9)
+Liberty, 3 corners     OpenROAD                read without a warning; 782 arcs each, every LEF signal pin present,
+                                               2 arcs marked as SRAM estimates
+netlist, SPEF, SDC     OpenSTA (``sta``)       each mode at SS read without a warning; every loaded driver annotated
+                                               (146 drivers without a load: 16 unread inputs and 130 dummy clock
+                                               loads); setup WNS -38.65 ps and TNS -1,398.7 ps in func and capture,
+                                               as the sign-off of run R3 found, hold +16.0 ps at SS; shift setup +316.8
+                                               ps, hold +24.7 ps
+power-aware netlist    OpenROAD                linked on the kit's LEFs; VDD and VSS reach all 60,297 standard cells,
+                                               and the 15 macros in the file
+GDS                    KLayout                 one top cell ``avp_slice`` of 268.920 x 179.280 um; nothing on M1 to M9
+                                               or V1 to V9 in the notch; all 570 pin labels; 15 empty SRAM cells
+=====================  ======================  ===========================================================================
+
+The models' port timing is compared with the flat run in section 6.3.
+
+6.3 Timing model against flat timing
+------------------------------------
+
+For each corner, ``make views`` compares the worst setup and hold slack at
+every port of the Liberty model with that of the flat netlist and its SPEF in
+OpenSTA. Both sides take the same func constraints, without input drivers and
+with the port delays counted from the clock pins, because a model arc counts
+from there. The model instance sits under a top with the block's own ports.
+
+The model is the more optimistic side at every port, because each of its arcs
+carries one value, without the spread between early and late that the 5%
+derates give the flat run. An input loses that spread on the clock latency and
+on its path to the port register, and an output's hold takes the
+clock-to-output of its one arc. The differences scale with the clock latency
+(about 20 ps at SS and 11 ps at FF on the ingress inputs). The margin of ``make views`` is therefore 35 ps,
+10% of the SS latency of ``core_clk`` in run R3 (342.6 ps), and a model that
+departs further fails the target. The differences on run R3's final database
+(model slack less flat slack, in ps) are listed below.
+
+=====================================  =====  ===========  ===========  ===========  ===========
+Ports                                  Ports  SS setup     SS hold      FF setup     FF hold
+=====================================  =====  ===========  ===========  ===========  ===========
+``in_*`` inputs                        153    +17.6..21.2  +18.0..21.5  +10.7..12.3  +10.9..12.6
+``timestamp``                          32     +18.8..21.4  +19.1..21.1  +11.1..12.5  +11.4..12.8
+``ahb_*`` inputs, ``fabric_rst_n``     52     +13.1..23.5  +10.2..12.6  +7.5..13.5   +5.6..7.3
+``rec_ready`` (SRAM arc, estimate)     1      +31.0        +20.2        +21.0        +15.8
+``rec_data``, ``rec_valid``            257    +0.2..1.9    +15.3..21.7  +0.2..2.4    +6.4..10.7
+``in_ready``                           1      +0.3         +17.7        +0.3         +8.9
+``ahb_*`` outputs, ``irq``             35     +0.2..1.2    +8.6..12.0   +0.2..1.0    +4.0..5.4
+=====================================  =====  ===========  ===========  ===========  ===========
+
+At TT the worst differences were +24.5 ps (setup) and +19.1 ps (hold), both at
+``rec_ready``. The 15 unread inputs and ``ahb_htrans[0]`` have no arc on either
+side, and the scan ports have none in func mode. ``scan_en`` and ``test_mode``
+are held by case analysis.
+
+``core_rst_n`` is left out. Its bound is a 0.94 ns maximum delay that ignores
+the clock latency, and the model turns it into a setup arc that counts the
+latency, so the model shows 1,165.9 ps of slack at SS where the flat run shows
+891.8 ps. The top times ``core_rst_n`` with the block's SDC, not with the
+model. A top that times the ports on the models keeps 35 ps of margin at the
+block's ports, or times them flat on the netlist and SPEF.
+
+6.4 Estimates
+-------------
+
+The SRAM macros have typical Liberty views only, which stand in at every corner
+with a 10% derate. These figures rest on them and are estimates:
+
+- the setup and hold arcs of ``rec_ready`` in every Liberty model, which reach
+  the output FIFO macro ``u_out/u_fifo/u_macro`` (fakeram7_64x256); each carries
+  the user attribute ``sram_view : "typical only"`` and a comment naming the
+  macro, and each model's header says so,
+- every slack of run R3 on a path that starts or ends at a macro, and the
+  ``core_clk`` latency to the SRAM clock pins in section 3, whose load comes
+  from the typical views,
+- the power of run R3 in section 5, whose macro share comes from the typical
+  views.
+
+No other port arc passes a macro: every other input is registered at the port,
+and every output comes from a flop.
+
+6.5 Layout and fill
+-------------------
+
+The GDS holds the standard cells' layouts and the routing. The kit ships the
+fakeram and fakeregfile macros with LEF abstracts only, so their cells in the
+GDS are empty (``fakeram_256x64`` 12 times, ``fakeregfile_128x64`` twice,
+``fakeram7_64x256`` once), and the top merges their layout.
+
+The ``gds`` stage places no metal fill. Filler and decap cells are placed in the
+rows by the routing and ECO stages, so the rows are full. For metal fill the
+kit offers no rules: the platform sets no ``FILL_CONFIG`` for the flow's
+``density_fill``, and its KLayout deck has no density rule. The only density
+rule of the kit's technology LEF for the block's layers is on M5, 15% to 90% in
+20 um windows stepped by 10 um. In run R3's GDS, M5 covers 5.5% of the L, and
+256 of the 283 windows that lie inside the L are below 15% (0.3% to 22.9%). The
+sign-off DRC of run R3, which drew 98 of 486 windows, passed without fill.
 
 =============
 7 Rebank map

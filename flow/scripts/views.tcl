@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# views.tcl  abstract, netlist and constraints for chip integration
+# views.tcl  parasitics and netlists for chip integration
 # ---------------------------------------------------------------------------
 
 set views $::env(VIEWS_DIR)
@@ -10,48 +10,33 @@ foreach library $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(STAGE_DIR)/final.odb
 
-# ---------------------------------------------------------------------------
-# Constraints of the functional mode
-# ---------------------------------------------------------------------------
-
-# Written as the timer holds them, so port delays stand as numbers against
-# their reference pins and the file needs nothing beside the netlist
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $views/avp_slice_func.sdc
-set file [open $views/avp_slice_func.sdc]
-set text [read $file]
+# Libraries of each corner, for the OpenSTA sessions that read the views back
+set file [open $::env(STAGE_DIR)/views_libraries.tcl w]
+puts $file [list set libraries [dict create \
+  slow    $::env(SLOW_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+  fast    $::env(FAST_LIB_FILES)]]
 close $file
 
-# write_sdc leaves the units out; they are those of the flow's constraints
-set file [open $views/avp_slice_func.sdc w]
-puts $file "set_units -time ps -capacitance fF"
-puts -nonewline $file $text
-close $file
-puts "wrote $views/avp_slice_func.sdc"
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
 
-# The timing models are written without the input driving cells, because
-# write_timing_model counts a driving cell into every arc
-set text [string map [list "\\\n" " "] $text]
-set file [open $::env(STAGE_DIR)/views_model.sdc w]
-puts $file "set_units -time ps -capacitance fF"
-foreach line [split $text \n] {
-  if {![string match set_driving_cell* $line]} {
-    puts $file $line
-  }
+# The kit has one set of extraction rules, so the slow and the fast file hold
+# the same values
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $views/avp_slice_$corner.spef
+  puts "wrote $views/avp_slice_$corner.spef"
 }
-close $file
 
 # ---------------------------------------------------------------------------
-# Abstract and netlist
+# Netlists
 # ---------------------------------------------------------------------------
 
-write_abstract_lef -bloat_occupied_layers $views/avp_slice.lef
-puts "wrote $views/avp_slice.lef"
-
-# Taps, fill and decap cells carry no logic, so the netlist leaves them out
+# Taps, fill and decap cells carry no logic and have no Liberty view, so both
+# netlists leave them out
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -62,3 +47,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $views/avp_slice.v
 puts "wrote $views/avp_slice.v"
+
+# Supply ports and the VDD and VSS pin of every cell and macro
+write_verilog -include_pwr_gnd -remove_cells $physical $views/avp_slice_power.v
+puts "wrote $views/avp_slice_power.v"
