@@ -51,7 +51,49 @@ proc report_figures {label} {
   close $out
 }
 
-# Pins of each signal net, with the master, place and orientation of their
+# Masters with the same size, pins and obstructions on the routing and cut
+# layers share one footprint. The L, R and SL flavours of a cell differ only
+# in their threshold implant layers, so a flavour swap keeps the wires.
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [box_shape [$mterm getName] $box]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [box_shape OBS $box]
+  }
+  return [lsort [lsearch -all -inline -not $shapes {}]]
+}
+
+proc box_shape {owner box} {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL"} {
+    return [list $owner [[$box getTechVia] getName] [$box xMin] [$box yMin]]
+  }
+  if {[$layer getType] ni {ROUTING CUT}} {
+    return {}
+  }
+  return [list $owner [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set footprints [dict create]
+set footprint_of [dict create]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set shape [footprint $master]
+    if {![dict exists $footprints $shape]} {
+      dict set footprints $shape [$master getName]
+    }
+    dict set footprint_of [$master getName] [dict get $footprints $shape]
+  }
+}
+puts "masters: [dict size $footprint_of] in [dict size $footprints] footprints"
+
+# Pins of each signal net, with the footprint, place and orientation of their
 # cells; a net whose entry changes gets its wires removed and routed again
 proc net_signatures {block} {
   set signatures [dict create]
@@ -62,8 +104,8 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [dict get $::footprint_of [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -105,11 +147,42 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 10 -cap_margin 10
 report_figures "design"
 
+# A net with many loads is timed far too fast on placement estimates, and a
+# changed driver or load routes the whole net again (a resized load on the
+# 104 loads of u_avw/u_descend_shift/net28051 left a repair at -23.0 ps on
+# estimates and -43.8 ps after the route). The setup repair keeps off every cell on such nets and only swaps
+# and sizes cells, because a buffer or clone that takes over a held cell's
+# pin stops it (ODB-0370). Slew and hold repair may still buffer these nets.
+set held {}
+set held_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$terms <= 51} {
+    continue
+  }
+  incr held_nets
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+puts "setup repair keeps off $held_nets nets of more than 50 loads, [llength $held] cells"
+
 # Removing a buffer merges two routed nets, which the incremental global
 # router cannot join on a detailed-routed database (GRT-0703). The worst
 # paths are in the walker's offset loop, which repair cannot close, so the
 # search is bounded.
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100 -max_iterations 300
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+  -repair_tns 100 -max_iterations 300
+foreach object $held {
+  $object setDoNotTouch 0
+}
 report_figures "setup"
 
 # Hold in each mode at both corners, since the scan input misses at the slow
@@ -126,16 +199,26 @@ report_figures "hold"
 # Legal placement
 # ---------------------------------------------------------------------------
 
-# Unchanged cells are locked, so only new and resized cells move
+# Cells that kept their footprint are locked, so only new and resized cells
+# move
 set locked {}
+set flavours 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} {
+    continue
+  }
+  set before [dict get $masters_before $name]
+  if {[dict get $footprint_of $before] eq [dict get $footprint_of $master]} {
+    if {$before ne $master} {
+      incr flavours
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "cells that changed only their threshold flavour: $flavours"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
