@@ -24,6 +24,8 @@ P4   522b011     placement  -6.2      -115      -11.8      --        --   7,632 
 R1   draft       route      -99.5     -11,700   -6.9       0         0    not read    section 7
 R2   843e2ab     route      -66.9     -4,142    -9.4       0         34   8,127       section 9
 R3   6ed567d     GDS        -38.6     -1,399    +3.1       0         0    8,280       section 10
+R4a  e51c7c5     tree       -138.4    -24,987   +12.0      --        --   not read    section 12
+R4   b15f414     GDS        -167.6    -18,546   +4.6       0         0    8,426       section 13
 ===  ==========  =========  ========  ========  =========  ========  ===  ==========  =========
 
 P1 and P2 placed without setup repair. P3 is P2's netlist with ``repair_timing``
@@ -588,3 +590,101 @@ fixed, and place the rest again                 failed by 314 to 329 ps
 
 None was kept. The table's distance from the walker remains the main cause of
 setup misses at placement, and the closing run places it as R3 did.
+
+===========================================
+13 Closing run of this release (R4)
+===========================================
+
+R4 ran ``make`` from a fresh clone of commit 60d6802 (the walker's new
+descend selects, synthesis that keeps register names, the walker's clock
+branch, SLVT on near-critical paths) through the clock tree. The clone moved
+to commit d0206ba (the views) before routing and to commit 9d77a84 (the ECO
+that keeps its repair) before ``make signoff`` built the ECO, the GDS and the
+views and ran the sign-off command and the own checks. No stage that had run
+saw a changed input. Each stage ran on 8 threads and the sign-off on 6.
+
+Step times were synthesis 121 s, floorplan 14 s, power grid 53 s, scan 13 s,
+placement 752 s (global placement and stitching 405 s, design repair 28 s,
+setup repair 252 s), clock tree 1,532 s, routing 2,969 s, ECO 1,165 s, GDS
+14 s and views 630 s. The chains were 1,136 x 5, 1,135 x 2 and 191 flops.
+
+===========================================  ======================  ================
+Point                                        Setup WNS / TNS         Hold WNS
+===========================================  ======================  ================
+placement, estimated                         -157.4 / -27,438 ps     ideal clocks
+clock tree built and subtrees set            -213.5 / -42,007 ps     -74.1 ps
+after setup, SLVT and per-mode hold repair   -172.6 / -31,334 ps     +10.8 ps
+global route, before repair                  -186.3 / -32,980 ps     -9.9 ps
+global route, after repair                   -143.2 / -20,148 ps     +0.1 ps
+routed, extracted                            -172.3 / -20,031 ps     -5.5 ps
+ECO repair on estimates                      -160.0 / -17,537 ps     +5.1 ps
+ECO, routed and extracted again              -167.6 / -18,546 ps     +4.6 ps
+===========================================  ======================  ================
+
+The walker's loop through the match table set every figure. As in R4a
+(section 12.2), global placement put the table by the register block, and the
+worst path at placement ran from ``u_avw/key_code[10]`` through a 101 ps wire
+into the compare and an 82 ps wire back to the walker. The descend shifter's
+path of R3 is gone: its selects now come from flops.
+
+The new tree needed 1,865 hold buffers, against 4,235 in R3. Apart from the
+walker, each unit's flops arrived within 30 ps of each other at the clock
+tree stage. The walker's own subtree spread over 67 ps, because its 48 key
+flops lie beside the match table, far from the rest of the walker. The clock
+arrivals on the final database are listed below.
+
+==========================  ========  =======  ========  =======
+Clock and sinks             SS mean   SS skew  FF mean   FF skew
+==========================  ========  =======  ========  =======
+``core_clk`` flops          407.6 ps  66.2 ps  212.1 ps  57.0 ps
+``core_clk`` SRAM clocks    444.5 ps  42.8 ps  228.9 ps  32.0 ps
+``fabric_clk``              162.2 ps  8.2 ps   77.3 ps   4.9 ps
+==========================  ========  =======  ========  =======
+
+The ECO's detailed route ran incrementally at the first attempt. It rerouted
+232 changed nets and 3 nets whose wires ended on a macro pin at a router
+worker edge. 145 cells changed only their threshold flavour and kept their
+wires. The ECO repaired 29 slew misses, and no pin is over the limit after it.
+
+The sign-off command then reported the results below (``runs/r4/signoff.txt``
+holds its whole output, unfiltered). Its verdict names 24 checks as passed.
+
+=============  ======  ===========================================================
+Check          Result  Figure or cause
+=============  ======  ===========================================================
+slack          fail    setup -167.6 ps at SS in func and capture (246 endpoints,
+                       -18.55 ns in all), ``u_avw/key_code[10]`` through the match
+                       compare to ``u_avw/key_code[17]``; hold met in all three
+                       modes at every corner (+4.6 ps)
+ir             fail    VDD 5.32% (37.2 mV) at ``u_ing/u_low/u_macro``, where one
+                       M8 VDD strap crosses the file (specification, section
+                       17.4); VSS within 2%
+electrical     pass    on every item; the command asked for the stale pending row
+                       to be removed
+rtl            pass    on every item (160 of 26,175 points rest on 20,000 random
+                       cycles, the CRC and queue bits of the extractor); the
+                       command asked for the stale pending row to be removed
+record         pass    on its item; the run wrote ``runs/signoff.csv``, and the
+                       command asked for the stale pending row to be removed
+others         pass    gatesim, equiv, crossings, structure, lvs (metal and vias
+                       traced), drc (windows drawn), routing, grid, placement,
+                       macros, clocks, power (134.9 mW), parasitics, corners,
+                       sdc, constrained, exceptions, bench, coverage, mutants,
+                       goals (five of five) and size
+=============  ======  ===========================================================
+
+The three stale rows were removed after the run. The goals are met: 100.00
+headers per 100 cycles over the walker's header-bound stretch, 2.00 cycles
+between table operations, 100.00% of ingress beats in the sustained workload,
+and the die at the frozen outline. The project's own checks all passed: the
+floorplan check on the placed database (utilization 52.33%, SLVT 22.2%) and on
+the final one (SLVT 22.0%, empty notch, pins, macros and chains), the scan
+shift simulation through all eight chains of the final netlist, the four-state
+run and the latency bench (4 cycles on 6,884 key writes). ``make views`` wrote
+every view of the final database and read each back.
+
+Against R3 the release closes the slew, RTL correspondence and record items
+and halves the hold buffers, but its setup is 129 ps worse, because the match
+table sits 150 um from the walker, and its VDD drop is higher. Both causes are
+named above with the remedy that the next run needs. The routed layout is
+``r4_routed.png``, and excerpts are in ``runs/r4/``.
