@@ -959,9 +959,13 @@ own straps                  three of 0.544 um, 0.25 ohm/um  9.4 mV over the 13.4
 
 A line that carries a current I spread evenly along a length L and is fed at
 one end drops I r L / 2, and fed at both ends I r L / 8. With gather straps
-alone, run R3 measured 32.5 mV (4.65%) at the register files. The own straps
-bring the estimate under the 14 mV limit. The rest of the block stays within
-the 7 mV share that section 17 gives it.
+alone, run R3 measured 32.5 mV (4.65%) at the register files. The estimate
+for the own straps assumes two M8 straps of each net over a file. In run R4
+only one M8 VDD strap crossed ``u_ing/u_low/u_macro``, near the middle of its
+height, so each VDD strap fed 18.7 um from one end (about 18 mV by the formula
+above before the mesh), and sign-off measured 37.2 mV (5.32%) on VDD there,
+while VSS, with two straps, met the limit. The file's position or the M8 pitch
+must give it two VDD straps.
 
 =========
 18 Test
