@@ -13,10 +13,13 @@ its ingress, and sends its records to the DMA block across the slice. Its
 function, ports and registers are given in the AVP Slice Specification and the AVP
 Slice Interface.
 
-The views described here come from the final database of run R3
-(runs/runs.rst, section 10). That run ended SIGNOFF FAIL, and its open misses
-are listed in signoff/pending, so every timing figure below is that of a block
-that is not yet signed off.
+Release 1.0 hands off the final database of run R4 (runs/runs.rst, section
+13), built by ``make views``. That run ended SIGNOFF FAIL with setup and VDD
+drop open (signoff/pending), so the block is not signed off. The view
+read-backs, the model comparison and the layout figures of sections 2 and 6
+were first measured on run R3's database and are named as R3's. The R4 figures
+that the top needs most are its clock latency (section 3), its power and drop
+(section 5) and its table latency (section 8).
 
 ====================================
 2 Outline, notch and abstract
@@ -137,23 +140,23 @@ Pin                Kind                         Requirement at the top
 The block's budgets count from the mean clock arrival at its port registers,
 and its Liberty views give the clock latency to those registers at each corner.
 The top balances its own registers on the ingress, record, timestamp and AHB
-paths to that latency. The tree of run R3 on the final database is listed
-below.
+paths to that latency. The tree of run R4 on the final database is listed
+below. The SRAM clock figures rest on typical-only views and are estimates.
 
 ==========================  ========  =======  ========  =======
 Clock and sinks             SS mean   SS skew  FF mean   FF skew
 ==========================  ========  =======  ========  =======
-``core_clk`` flops          342.6 ps  52.4 ps  174.6 ps  44.9 ps
-``core_clk`` SRAM clocks    389.7 ps  44.8 ps  201.5 ps  33.0 ps
-``fabric_clk``              159.5 ps  9.0 ps   76.2 ps   4.1 ps
+``core_clk`` flops          407.6 ps  66.2 ps  212.1 ps  57.0 ps
+``core_clk`` SRAM clocks    444.5 ps  42.8 ps  228.9 ps  32.0 ps
+``fabric_clk``              162.2 ps  8.2 ps   77.3 ps   4.9 ps
 ==========================  ========  =======  ========  =======
 
 The only crossings between the two clocks are inside the block, and its
 constraints bound them. The top adds no exception for them.
 
-The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. In run R3 chains 0
-to 6 held 1,125, 1,124, 1,124, 1,124, 1,124, 1,124 and 1,124 ``core_clk`` flops,
-and chain 7 held the 197 ``fabric_clk`` flops. The scan flops have only an
+The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. In run R4 chains 0
+to 4 held 1,136 ``core_clk`` flops each and chains 5 and 6 held 1,135, and
+chain 7 held the 191 ``fabric_clk`` flops. The scan flops have only an
 inverted output, so a chain may invert its data, and the shift simulation takes
 each chain's polarity from the netlist.
 
@@ -208,8 +211,10 @@ The block's static drop is signed off at 2% per rail, measured from its M9 pins,
 and designed to 1% (AVP Slice Specification, section 17). The drop of the chip's
 grid up to those pins adds to the block's own, so the top's share of the chip
 limit must hold it. The plan estimates 100 mW for one block, 60 mW of it in the
-fifteen macros. Run R3 measured 134.3 mW and a static drop of 4.65% on VDD at
-the ingress register files, which is an open miss (signoff/pending).
+fifteen macros. Run R4 measured 134.9 mW and a static drop of 5.32% on VDD at
+the ingress register file ``u_ing/u_low/u_macro``, which only one M8 VDD strap
+crosses. This is an open miss (signoff/pending). These power and drop figures
+rest on typical-only SRAM views and are estimates.
 
 ================
 6 Hand-off views
@@ -400,9 +405,10 @@ in the AVP Slice Specification, section 8.3.
 The table latency runs from the edge at which a key is registered at the table
 to the key macro write that records its hit, miss or delete. The latency bench
 (``tests/latency/run.sh``) replays the table run, observes the table's pipeline
-and compares every operation with the limit of 6 cycles. It was seen to fail
-with the limit set to 5 in a scratch copy. Its result on the table run of the
-commit that states RTL freeze in runs/runs.rst is listed below.
+and compares every operation with the limit of 6 cycles, the original latency of
+the 256x128 design. It was seen to fail with the limit set to 5 in a scratch
+copy. Its result in run R4, at commit 9d77a84, against the reference model's
+table run is listed below.
 
 ===========================================  =====  =====  ==============================
 Operations                                   Limit  Plan   Measured
