@@ -67,7 +67,8 @@ scan: pdn
 	$(call stage,scan,$(BUILD)/3_pdn.odb $(SETTINGS) flow/scripts/scan.tcl,$(BUILD)/4_scan.odb,$(call openroad,scan))
 
 place: scan
-	$(call stage,place,$(BUILD)/4_scan.odb $(SETTINGS) flow/scripts/place.tcl,$(BUILD)/5_place.odb,$(call openroad,place) && cp $(BUILD)/5_place.odb $(BUILD)/placed.odb)
+	$(call stage,place,$(BUILD)/4_scan.odb $(SETTINGS) flow/scripts/place.tcl,$(BUILD)/5_place.odb,\
+	  $(call openroad,place,PLACE_SEED=1 RUN_LOG_NAME_STEM=place_seed) && $(call openroad,place) && cp $(BUILD)/5_place.odb $(BUILD)/placed.odb)
 
 # Slack of every mode, utilization, region density and the layout picture.
 # An endpoint that no mode constrains stops the flow.

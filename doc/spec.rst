@@ -903,7 +903,7 @@ The grid has these parts:
 - cell rails on M1 with M2 followpins over them, 18 nm wide, one rail of each
   net for every two rows (0.54 um),
 - a mesh of M8 horizontal and M9 vertical straps, 1.6 um wide, VDD and VSS
-  alternating, each net at a 20.16 um pitch,
+  alternating, each net at a 10.08 um pitch,
 - M7 gather straps, 0.16 um wide, each net at a 5.04 um pitch, joined to the
   rails below and to the M8 straps above,
 - over each 256x64 RAM and the 64x256 FIFO, its M4 supply stripes joined to
@@ -911,7 +911,7 @@ The grid has these parts:
 - over each 128x64 register file, M7 straps of its own in place of the gather
   straps, 0.544 um wide at a 2.52 um pitch (three of VDD and four of VSS over
   its 8.36 um), joined to its M4 stripes and to the M8 straps,
-- block supply pins on the M9 straps, 13 shapes for each net.
+- block supply pins on the M9 straps.
 
 No strap enters the notch. The via arrays between M2 and M7 and between M8
 and M9 use a wider cut pitch than the grid generator's own (0.078 and
@@ -937,35 +937,44 @@ carries 2.6 uA per um of its length. M1 and M2 in parallel give 27.9 ohm/um
 (70.4 and 46.2 ohm/um, the platform's wire figures). At the 5.04 um pitch of
 the gather straps a rail drops 0.2 mV, and each gather strap then carries the
 rails' current a quarter of the mesh pitch to the nearest M8 strap of its net.
-The mesh pitch of 20.16 um keeps that distance to 5 um.
+A mesh pitch of 20.16 um keeps that distance to 5 um for the cells; the
+register files set the 10.08 um pitch (section 17.4).
 
 17.4 Register file feed
 -----------------------
 
-A register file's current reaches the mesh only through the M7 straps that
-cross it, because the M8 straps of its net pass over it once or twice along its
-33.6 um height. The platform gives M7 12.5 ohm/um at its 32 nm minimum width,
-0.40 ohm a square.
+A register file's current rises through the M7 straps that cross it to the M8
+straps of its net, and along M8 to the nearest M9 strap of that net, where the
+block's supply enters. Signoff takes 0.40 ohm a square on M7, M8 and M9, so a
+1.6 um M8 strap has 0.25 ohm/um.
 
-==========================  ==============================  ============================================
-Feed                        M7 of one net over the file     Drop at the far end of the file, 14.1 mA
-                                                            spread along 33.6 um
-==========================  ==============================  ============================================
-gather straps               one or two of 0.16 um, 2.5      over 30 mV where one strap of 33.6 um feeds
-                            ohm/um each                     from one end
-own straps                  three of 0.544 um, 0.25 ohm/um  9.4 mV over the 13.4 um end stretch past the
-                            together                        last M8 strap, 5.3 mV between two
-==========================  ==============================  ============================================
+The register files stand side by side at x = 122.6 to 131.0 um, at the
+notch's west edge, where no M9 strap continues east. At a mesh pitch of
+20.16 um the M9 strap over them was a VSS strap, and the nearest VDD M9 strap
+stood 10 um to the west. A file's 14.1 mA then ran about 10 um along one
+M8 VDD strap, 2.5 ohm, which gives 35 mV by itself. Run R4 measured 37.2 mV
+(5.32%) on VDD at ``u_ing/u_low/u_macro`` and 9.0 mV on VSS. The own M7
+straps over the file were not the cause: three of 0.544 um carry the current
+to the M8 straps with a few mV.
 
-A line that carries a current I spread evenly along a length L and is fed at
-one end drops I r L / 2, and fed at both ends I r L / 8. With gather straps
-alone, run R3 measured 32.5 mV (4.65%) at the register files. The estimate
-for the own straps assumes two M8 straps of each net over a file. In run R4
-only one M8 VDD strap crossed ``u_ing/u_low/u_macro``, near the middle of its
-height, so each VDD strap fed 18.7 um from one end (about 18 mV by the formula
-above before the mesh), and sign-off measured 37.2 mV (5.32%) on VDD there,
-while VSS, with two straps, met the limit. The file's position or the M8 pitch
-must give it two VDD straps.
+At 10.08 um each net has an M9 strap every 10.08 um, and the file's 8.36 um
+width is crossed by one M9 strap of each net, so the M8 run from the file to
+an M9 strap of its net is at most a few um. A preview of the power-grid
+database of each pitch (``flow/scripts/ir_preview.tcl``: the macros' loads
+only, sources on every M9 strap of the net, sign-off's sheet resistances) on
+run R4's floorplan gave these drops:
+
+===========  ================  ================
+Mesh pitch   VDD               VSS
+===========  ================  ================
+20.16 um     37.3 mV (5.33%)   9.0 mV (1.28%)
+10.08 um     4.4 mV (0.63%)    4.7 mV (0.67%)
+===========  ================  ================
+
+At 20.16 um the preview is within 0.1 mV of sign-off's 37.2 mV on run R4's
+final layout, so the macros set the worst drop and the cells add little to it
+there. The sign-off command measures the
+final layout (runs/runs.rst).
 
 =========
 18 Test

@@ -78,7 +78,10 @@ export TAP_DISTANCE          = 25
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
-export POWER_MESH_PITCH      = 20.16
+# Each net's M8 and M9 straps at 10.08 um: a VDD and a VSS M9 strap then pass
+# over every register file, whose 14.1 mA otherwise ran up to 10 um along one
+# M8 strap to the nearest M9 strap of its net (5.32% VDD drop in run R4)
+export POWER_MESH_PITCH      = 10.08
 
 export SCAN_CHAINS           = 8
 export PLACE_DENSITY         = 0.62

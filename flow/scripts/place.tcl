@@ -107,8 +107,80 @@ foreach bterm [$block getBTerms] {
 # Global placement
 # ---------------------------------------------------------------------------
 
+# The match table's 32 entries compare the walker's key, and the compare
+# decides the walker's next key in the same cycle. The table's write data and
+# read-back, about 150 nets, reach the register block, against about 70 to the
+# walker, so global placement put the table by the register block, 180 um from
+# the walker's key logic (run R4: -157.4 ps at placement, and neither a start
+# guide nor timing-driven net weights up to 10 kept it near). The stage
+# therefore places twice. The first session places freely and writes where
+# the table's cells went. The second session maps that arrangement, between
+# its 3rd and 97th percentiles, into a box beside the walker's key logic,
+# fixes it there for global placement, and frees it afterwards for repair and
+# legalisation. Both sessions start from the same guides.
+set match_box {40.0 60.0 80.0 98.0}
+set match_seed $::env(STAGE_DIR)/match_seed.tsv
+set units [$block getDbUnitsPerMicron]
+
+proc match_table_cells {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match u_avw/u_match/* [$inst getName]] ? $inst : [continue]}
+  }
+}
+
+if {[info exists ::env(PLACE_SEED)]} {
+  global_placement -skip_initial_place -timing_driven -routability_driven \
+    -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  set seed [open $match_seed w]
+  foreach inst [match_table_cells] {
+    puts $seed "[$inst getName]\t[join [$inst getLocation] \t]"
+  }
+  close $seed
+  puts "match seed: [llength [match_table_cells]] cells written to $match_seed"
+  exit
+}
+
+set seed [open $match_seed]
+set rows {}
+while {[gets $seed line] >= 0} {
+  lappend rows [split $line \t]
+}
+close $seed
+set xs [lsort -integer [lmap row $rows {lindex $row 1}]]
+set ys [lsort -integer [lmap row $rows {lindex $row 2}]]
+set count [llength $xs]
+set x_low  [lindex $xs [expr {int($count * 0.03)}]]
+set x_high [lindex $xs [expr {int($count * 0.97)}]]
+set y_low  [lindex $ys [expr {int($count * 0.03)}]]
+set y_high [lindex $ys [expr {int($count * 0.97)}]]
+lassign $match_box box_x0 box_y0 box_x1 box_y1
+set match_cells {}
+foreach row $rows {
+  lassign $row name x y
+  set inst [$block findInst $name]
+  # Cells that the first session's timing-driven placement added are not here
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set fx [expr {min(1.0, max(0.0, ($x - $x_low) / double($x_high - $x_low)))}]
+  set fy [expr {min(1.0, max(0.0, ($y - $y_low) / double($y_high - $y_low)))}]
+  $inst setLocation [expr {round(($box_x0 + $fx * ($box_x1 - $box_x0 - 1.0)) * $units)}] \
+    [expr {round(($box_y0 + $fy * ($box_y1 - $box_y0 - 0.3)) * $units)}]
+  $inst setPlacementStatus FIRM
+  lappend match_cells $inst
+}
+set table_cells [llength [match_table_cells]]
+if {[llength $match_cells] != $table_cells} {
+  error "match seed places [llength $match_cells] of the table's $table_cells cells"
+}
+puts "match table: $table_cells cells fixed in the box $match_box um"
+
 global_placement -skip_initial_place -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+foreach inst $match_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # ---------------------------------------------------------------------------
 # Scan chains
