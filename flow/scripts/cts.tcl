@@ -480,6 +480,34 @@ dict for {name pins} $subtrees {
   }
 }
 estimate_parasitics -placement
+
+# A first buffer that overshoots further than the subtree was early comes out
+# again (run R4: the walker went from 6 ps early to 15 ps late)
+proc remove_delay {block name} {
+  set iterm [root_pin $block $name]
+  set buffer [net_driver [$iterm getNet]]
+  if {$buffer eq "" || ![string match clkbuf_delay_* [$buffer getName]]} {
+    error "no delay buffer ahead of $name"
+  }
+  set input [[$buffer findITerm A] getNet]
+  set output [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+set removed 0
+dict for {name arrival} $first {
+  if {abs([mean_arrival [dict get $subtrees $name]] - $target) >= abs($arrival - $target)} {
+    remove_delay $block $name
+    dict unset first $name
+    dict unset added $name
+    incr removed
+  }
+}
+if {$removed} {
+  estimate_parasitics -placement
+}
 set more 0
 dict for {name arrival} $first {
   set now [mean_arrival [dict get $subtrees $name]]
