@@ -169,11 +169,14 @@ foreach row $rows {
   $inst setPlacementStatus FIRM
   lappend match_cells $inst
 }
+# Timing-driven placement resizes and buffers as it goes, so a few of the
+# table's synthesis buffers are gone from the first session; they stay free
+# here. A seed that misses most of the table is an error.
 set table_cells [llength [match_table_cells]]
-if {[llength $match_cells] != $table_cells} {
+if {[llength $match_cells] < 0.8 * $table_cells} {
   error "match seed places [llength $match_cells] of the table's $table_cells cells"
 }
-puts "match table: $table_cells cells fixed in the box $match_box um"
+puts "match table: [llength $match_cells] of $table_cells cells fixed in the box $match_box um"
 
 global_placement -skip_initial_place -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
