@@ -482,11 +482,12 @@ dict for {name pins} $subtrees {
 estimate_parasitics -placement
 
 # A first buffer that overshoots further than the subtree was early comes out
-# again (run R4: the walker went from 6 ps early to 15 ps late)
+# again (run R4: the walker went from 6 ps early to 15 ps late). A buffer
+# ahead of a gate inside a unit takes the unit's path in its name.
 proc remove_delay {block name} {
   set iterm [root_pin $block $name]
   set buffer [net_driver [$iterm getNet]]
-  if {$buffer eq "" || ![string match clkbuf_delay_* [$buffer getName]]} {
+  if {$buffer eq "" || ![string match *clkbuf_delay_* [$buffer getName]]} {
     error "no delay buffer ahead of $name"
   }
   set input [[$buffer findITerm A] getNet]
