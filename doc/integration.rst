@@ -189,17 +189,19 @@ mid-traffic, with the effects given in the AVP Slice Interface, section 9.
 5 Power
 =========
 
-The supply pins are the M9 straps of VDD and VSS, 1.6 um wide, 13 of each net,
-each net at a pitch of 20.16 um. They are listed below. The straps east of the
-notch's west edge (x = 134.460 um) end at y = 88.640 um, below the notch.
+The supply pins are the M9 straps of VDD and VSS, 1.6 um wide, 26 of VDD and
+27 of VSS, each net at a pitch of 10.08 um, VDD and VSS alternating every
+5.04 um (commit 006ee96; read from the power-grid database of run R5). They
+are listed below by their left edges. The straps east of the notch's west
+edge (x = 134.460 um) end at y = 88.640 um, below the notch.
 
 ======  ======================================================  =====================
 Net     Strap left edges, x (um)                                Extent in y (um)
 ======  ======================================================  =====================
-VDD     15.40, 35.56, 55.72, 75.88, 96.04, 116.20               1.071 to 178.280
-VDD     136.36, 156.52, 176.68, 196.84, 217.00, 237.16, 257.32  1.071 to 88.640
-VSS     5.32, 25.48, 45.64, 65.80, 85.96, 106.12, 126.28        1.071 to 178.209
-VSS     146.44, 166.60, 186.76, 206.92, 227.08, 247.24          1.071 to 88.640
+VDD     7.84 to 128.80, every 10.08 (13 straps)                 1.071 to 178.209
+VDD     138.88 to 259.84, every 10.08 (13 straps)               1.071 to 88.640
+VSS     2.80 to 123.76, every 10.08 (13 straps)                 1.071 to 178.209
+VSS     133.84 to 264.88, every 10.08 (14 straps)               1.071 to 88.640
 ======  ======================================================  =====================
 
 The top feeds them from its bumps or continues them with its own M9 straps at

@@ -688,3 +688,70 @@ and halves the hold buffers, but its setup is 129 ps worse, because the match
 table sits 150 um from the walker, and its VDD drop is higher. Both causes are
 named above with the remedy that the next run needs. The routed layout is
 ``r4_routed.png``, and excerpts are in ``runs/r4/``.
+
+===========================================
+14 Trials toward closure of R4
+===========================================
+
+The trials below started from R4's scan netlist (``4_scan.odb``, the RTL of
+commit b15f414) and ran the placement stage on 4 threads; setup is the
+placement estimate at the slow corner. Run at 4 threads, the stock placement
+repeated R4's figure to the picosecond. The centre is the mean position of
+the match table's cells.
+
+14.1 Match table beside the walker
+----------------------------------
+
+R4's table sat at x = 231, y = 30 um, in the south arm's far corner, and the
+walker's key logic (the selects ahead of ``key_code``) at x = 31 to 42,
+y = 113 to 116 um. The worst path ran from ``u_avw/key_code[10]`` through a
+101 ps wire into the compare, an 82 ps wire back to the walker, and a 66 ps
+wire into ``u_avw/key_code[21]``, whose flop the table had drawn half-way.
+
+==============================================  ================  ==============
+Trial                                           Table centre      Setup WNS / TNS
+==============================================  ================  ==============
+stock, as in R4                                 230.8, 29.9 um    -157.4 / -27,438 ps
+timing-driven net weight up to 5 (stock 1.9)    230.8, 29.9 um    -157.4 / -27,438 ps
+timing-driven net weight up to 10               194.6, 40.3 um    -128.6 / -18,494 ps
+table fixed in a box at x 90 to 130, y 52 to    109.7, 71.5 um    -16.1 / -206 ps
+92 um during global placement
+table fixed in a box at x 40 to 80, y 60 to 98  60.3, 78.3 um     -4.1 / -15 ps
+um during global placement
+==============================================  ================  ==============
+
+In the two box trials the table's cells kept the arrangement that the stock
+placement gave them, mapped from its 3rd to 97th percentile into the box, and
+were fixed while global placement ran from the units' start guides, then
+freed for repair and legalisation. In the second box the walker settled
+around the table, the extractor moved to the south arm, and the worst paths
+left the table altogether: they are the walker's ring pointer update
+(``u_avw/u_ring/g_low[3].low_copy[2]``, -4.1 ps) and its length counters, all
+within 5 ps. The placement stage now does this in two sessions (commits
+006ee96 and 3f3b0db): the first places freely and writes the table's
+arrangement, the second fixes it in the second box. As in the trial, the
+table's synthesis buffers that the first session's timing-driven placement
+removed (373 of 5,421 cells) stay free.
+
+14.2 Supply of the register files
+---------------------------------
+
+The preview script ``flow/scripts/ir_preview.tcl`` loads the power-grid
+database with the macros' powers alone and takes every M9 strap of the net as
+a source, as sign-off does. On R4's floorplan it gave 37.3 mV (5.33%) on VDD,
+within 0.1 mV of sign-off's figure on R4's final layout, and 9.0 mV on VSS.
+The drop lay on the M8 strap that carried each register file's 14.1 mA about
+10 um to the nearest VDD M9 strap (the M9 strap over the files was a VSS
+strap). With the mesh at 10.08 um each net has an M9 strap over the files,
+and the preview gave 4.4 mV (0.63%) on VDD and 4.7 mV (0.67%) on VSS
+(specification, section 17.4).
+
+14.3 Subtree trim
+-----------------
+
+R4's walker subtree was 6 ps early, and its first delay buffer made it 15 ps
+late. The clock tree stage now removes a first delay buffer that leaves its
+subtree further from the free flops' mean than before (commit e1de6aa).
+Removing the walker's buffer from R4's built tree took its key flops' mean
+arrival from 523.9 to 498.6 ps, with the root driven again by the buffer
+ahead of it.
