@@ -973,8 +973,9 @@ Mesh pitch   VDD               VSS
 
 At 20.16 um the preview is within 0.1 mV of sign-off's 37.2 mV on run R4's
 final layout, so the macros set the worst drop and the cells add little to it
-there. The sign-off command measures the
-final layout (runs/runs.rst).
+there. On run R5's final layout, with the 10.08 um mesh and every cell's
+load, sign-off measured 5.3 mV (0.76%) on VDD and 4.7 mV (0.67%) on VSS
+(runs/runs.rst, section 15).
 
 =========
 18 Test
