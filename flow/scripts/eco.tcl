@@ -5,7 +5,18 @@
 set ::clock_tree_built 1
 
 source flow/scripts/load.tcl
-load_stage $::env(STAGE_DIR)/6_route.odb
+
+# The first round starts from the routed database and its extraction, the
+# second from the first round's result and its extraction
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set input 6_route
+  set suffix ""
+} else {
+  set input final
+  set suffix "_$round"
+}
+load_stage $::env(STAGE_DIR)/$input.odb
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -21,77 +32,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # ---------------------------------------------------------------------------
-# Modes and figures
+# Modes, figures and footprints
 # ---------------------------------------------------------------------------
 
-# A new read of the constraints replaces clocks, delays and case analysis but
-# keeps earlier exceptions, so the false paths that the other modes put on
-# the scan ports are taken off first
-proc read_mode {mode} {
-  set ::env(SIGNOFF_MODE) $mode
-  unset_path_exceptions -from [get_ports {scan_in[*]}]
-  unset_path_exceptions -to [get_ports {scan_out[*]}]
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-}
-
-proc report_figures {label} {
-  read_mode shift
-  set shift_slow [worst_slack -min -corner slow]
-  set shift_fast [worst_slack -min -corner fast]
-  read_mode func
-  set line [format "%-8s func setup WNS %6.1f TNS %9.1f (slow)  func hold WNS %6.1f (fast)  shift hold WNS %6.1f (slow) %6.1f (fast)  slew over %4d  cap over %4d" \
-    $label \
-    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner fast] $shift_slow $shift_fast \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  puts $line
-  set out [open $::env(STAGE_DIR)/reports/eco.txt a]
-  puts $out $line
-  close $out
-}
-
-# Masters with the same size, pins and obstructions on the routing and cut
-# layers share one footprint. The L, R and SL flavours of a cell differ only
-# in their threshold implant layers, so a flavour swap keeps the wires.
-proc footprint {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [box_shape [$mterm getName] $box]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    lappend shapes [box_shape OBS $box]
-  }
-  return [lsort [lsearch -all -inline -not $shapes {}]]
-}
-
-proc box_shape {owner box} {
-  set layer [$box getTechLayer]
-  if {$layer eq "NULL"} {
-    return [list $owner [[$box getTechVia] getName] [$box xMin] [$box yMin]]
-  }
-  if {[$layer getType] ni {ROUTING CUT}} {
-    return {}
-  }
-  return [list $owner [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-set footprints [dict create]
-set footprint_of [dict create]
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    set shape [footprint $master]
-    if {![dict exists $footprints $shape]} {
-      dict set footprints $shape [$master getName]
-    }
-    dict set footprint_of [$master getName] [dict get $footprints $shape]
-  }
-}
-puts "masters: [dict size $footprint_of] in [dict size $footprints] footprints"
+source flow/scripts/eco_common.tcl
+build_footprints
 
 # Pins of each signal net, with the footprint, place and orientation of their
 # cells; a net whose entry changes gets its wires removed and routed again
@@ -124,12 +69,17 @@ global_route -start_incremental
 # Nets that the repair changes fall back to placement estimates; every other
 # net keeps the extracted values. One set of rules serves both corners.
 estimate_parasitics -placement
-read_spef -corner slow $::env(STAGE_DIR)/6_route.spef
-read_spef -corner fast $::env(STAGE_DIR)/6_route.spef
+read_spef -corner slow $::env(STAGE_DIR)/$input.spef
+read_spef -corner fast $::env(STAGE_DIR)/$input.spef
 
-file delete $reports/eco.txt
-report_figures "before"
-report_check_types -max_slew -max_capacitance -violators -max_count 20 > $reports/electrical_before.txt
+if {$round == 1} {
+  file delete $reports/eco.txt
+}
+proc eco_label {name} {
+  return [expr {$::round == 1 ? $name : "$name $::round"}]
+}
+report_figures [eco_label "before"]
+report_check_types -max_slew -max_capacitance -violators -max_count 20 > $reports/electrical_before$suffix.txt
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -145,7 +95,7 @@ foreach inst [$block getInsts] {
 # rerouted nets keep only estimates here, so slew and capacitance are
 # repaired to 90% of the Liberty limits
 repair_design -slew_margin 10 -cap_margin 10
-report_figures "design"
+report_figures [eco_label "design"]
 
 # A net with many loads is timed far too fast on placement estimates, and a
 # changed driver or load routes the whole net again (a resized load on the
@@ -175,15 +125,18 @@ foreach net [$block getNets] {
 puts "setup repair keeps off $held_nets nets of more than 50 loads, [llength $held] cells"
 
 # Removing a buffer merges two routed nets, which the incremental global
-# router cannot join on a detailed-routed database (GRT-0703). The worst
-# paths are in the walker's offset loop, which repair cannot close, so the
-# search is bounded.
+# router cannot join on a detailed-routed database (GRT-0703), so the search
+# only swaps and sizes, and is bounded. The nets that it changes are timed on
+# estimates until they are routed again, and R5's repair to +0.3 ps came back
+# at -19.7 ps once routed, so setup is repaired to a margin of 20 ps. The
+# second round starts from the first one's extraction, where most nets carry
+# their routed values.
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning \
-  -repair_tns 100 -max_iterations 300
+  -repair_tns 100 -max_iterations 300 -setup_margin 20
 foreach object $held {
   $object setDoNotTouch 0
 }
-report_figures "setup"
+report_figures [eco_label "setup"]
 
 # Hold in each mode at both corners, since the scan input misses at the slow
 # corner too. The tree stage left 12 ps of margin, and this one covers the
@@ -193,7 +146,7 @@ foreach mode {func capture shift} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 }
 read_mode func
-report_figures "hold"
+report_figures [eco_label "hold"]
 
 # ---------------------------------------------------------------------------
 # Legal placement
@@ -339,7 +292,7 @@ foreach net [$block getNets] {
 }
 puts "nets ending on a pin at a worker edge: $edge_nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco$suffix.rpt
 
 # ---------------------------------------------------------------------------
 # Detailed route
@@ -352,8 +305,8 @@ for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
-      -output_drc $reports/eco_drc.rpt \
-      -output_maze $reports/eco_maze.log \
+      -output_drc $reports/eco_drc$suffix.rpt \
+      -output_maze $reports/eco_maze$suffix.log \
       -droute_end_iter 64 \
       -verbose 1
   } message]
@@ -399,7 +352,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/final.spef
 read_spef -corner slow $::env(STAGE_DIR)/final.spef
 read_spef -corner fast $::env(STAGE_DIR)/final.spef
-report_figures "after"
-report_check_types -max_slew -max_capacitance -violators -max_count 20 > $reports/electrical_after.txt
+report_figures [eco_label "after"]
+report_check_types -max_slew -max_capacitance -violators -max_count 20 > $reports/electrical_after$suffix.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap} \
-  -format full_clock_expanded > $reports/paths_eco.txt
+  -format full_clock_expanded > $reports/paths_eco$suffix.txt

@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------------------
+# eco_common.tcl  modes, figures and cell footprints of the ECO sessions
+# ---------------------------------------------------------------------------
+
+# A new read of the constraints replaces clocks, delays and case analysis but
+# keeps earlier exceptions, so the false paths that the other modes put on
+# the scan ports are taken off first
+proc read_mode {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc report_figures {label} {
+  read_mode shift
+  set shift_slow [worst_slack -min -corner slow]
+  set shift_fast [worst_slack -min -corner fast]
+  read_mode func
+  set line [format "%-8s func setup WNS %6.1f TNS %9.1f (slow)  func hold WNS %6.1f (fast)  shift hold WNS %6.1f (slow) %6.1f (fast)  slew over %4d  cap over %4d" \
+    $label \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] $shift_slow $shift_fast \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+  set out [open $::env(STAGE_DIR)/reports/eco.txt a]
+  puts $out $line
+  close $out
+}
+
+# Masters with the same size, pins and obstructions on the routing and cut
+# layers share one footprint. The L, R and SL flavours of a cell differ only
+# in their threshold implant layers, so a flavour swap keeps the wires.
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [box_shape [$mterm getName] $box]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [box_shape OBS $box]
+  }
+  return [lsort [lsearch -all -inline -not $shapes {}]]
+}
+
+proc box_shape {owner box} {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL"} {
+    return [list $owner [[$box getTechVia] getName] [$box xMin] [$box yMin]]
+  }
+  if {[$layer getType] ni {ROUTING CUT}} {
+    return {}
+  }
+  return [list $owner [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Footprint of every master, as the name of the first master that has it
+proc build_footprints {} {
+  set ::footprints [dict create]
+  set ::footprint_of [dict create]
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set shape [footprint $master]
+      if {![dict exists $::footprints $shape]} {
+        dict set ::footprints $shape [$master getName]
+      }
+      dict set ::footprint_of [$master getName] [dict get $::footprints $shape]
+    }
+  }
+  puts "masters: [dict size $::footprint_of] in [dict size $::footprints] footprints"
+}
