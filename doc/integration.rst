@@ -13,15 +13,16 @@ its ingress, and sends its records to the DMA block across the slice. Its
 function, ports and registers are given in the AVP Slice Specification and the AVP
 Slice Interface.
 
-Release 1.1 hands off the final database of run R5 (runs/runs.rst, section
-15), built by ``make views``. That run ended SIGNOFF FAIL with setup open
-(-19.7 ps at SS, signoff/pending), so the block is not signed off. The view
+Release 1.2 hands off the final database of run R6 (runs/runs.rst, section
+17), built by ``make views``. That run ended SIGNOFF PASS, with setup at
++17.0 ps at SS and hold at +5.6 ps at FF, so the block is signed off. R6
+repeats R5 up to routing and differs from it only in the ECO stage. The view
 read-backs, the model comparison and the layout figures of sections 2 and 6
 were first measured on run R3's database and are named as R3's. The clock
 tree, scan and table latency figures of sections 3, 4 and 8 were measured on
-run R4 (release 1.0) and are named as R4's; R5's clock arrivals are in
-runs/runs.rst, section 15. The supply straps and the drop of section 5 are
-R5's.
+run R4 (release 1.0) and are named as R4's; R6's clock arrivals are in
+runs/r6/eco.txt. The supply straps and the drop of section 5 are R5's, and
+R6's sign-off read the same drop.
 
 ====================================
 2 Outline, notch and abstract
@@ -215,8 +216,8 @@ The block's static drop is signed off at 2% per rail, measured from its M9 pins,
 and designed to 1% (AVP Slice Specification, section 17). The drop of the chip's
 grid up to those pins adds to the block's own, so the top's share of the chip
 limit must hold it. The plan estimates 100 mW for one block, 60 mW of it in the
-fifteen macros. Run R5 measured 134.5 mW and a static drop of 0.76% on VDD and
-0.67% on VSS. Run R4, with the mesh at 20.16 um, had 5.32% on VDD at the
+fifteen macros. Runs R5 and R6 measured 134.5 mW and a static drop of 0.76%
+on VDD and 0.67% on VSS. Run R4, with the mesh at 20.16 um, had 5.32% on VDD at the
 ingress register file ``u_ing/u_low/u_macro`` (AVP Slice Specification,
 section 17.4). These power and drop figures
 rest on typical-only SRAM views and are estimates.

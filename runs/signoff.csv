@@ -3,16 +3,16 @@ avp_slice,bench_cycles,31672
 avp_slice,bench_ingress_beat_rate_pct,100
 avp_slice,bench_table_op_interval_cycles,2
 avp_slice,bench_walker_header_rate_pct,100
-avp_slice,cell_area_um2,8182.76
+avp_slice,cell_area_um2,8183.75
 avp_slice,core_area_um2,47248.5
 avp_slice,die_area_um2,48212
 avp_slice,excepted_endpoints,10062
 avp_slice,exceptions,11
-avp_slice,hold_slack_ns,0.003048
+avp_slice,hold_slack_ns,0.00558
 avp_slice,max_delays_ns,2.88
 avp_slice,period_ns,0.94
-avp_slice,power_mw,134.497
-avp_slice,setup_slack_ns,-0.019691
+avp_slice,power_mw,134.507
+avp_slice,setup_slack_ns,0.017028
 avp_slice,synth_cells,54937
 avp_slice,timed_endpoints,53672
-avp_slice,wire_length_um,591807
+avp_slice,wire_length_um,591755
