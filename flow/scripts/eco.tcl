@@ -38,25 +38,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 source flow/scripts/eco_common.tcl
 build_footprints
 
-# Pins of each signal net, with the footprint, place and orientation of their
-# cells; a net whose entry changes gets its wires removed and routed again
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [dict get $::footprint_of [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # ---------------------------------------------------------------------------
 # Extracted parasitics
 # ---------------------------------------------------------------------------
@@ -86,6 +67,7 @@ report_check_types -max_slew -max_capacitance -violators -max_count 20 > $report
 # ---------------------------------------------------------------------------
 
 set signatures_before [net_signatures $block]
+set unwired_before [unwired_nets $block]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -186,19 +168,21 @@ global_connect
 # Wires of changed nets
 # ---------------------------------------------------------------------------
 
+# repair_timing removes the wires of the nets around every cell that it
+# tries, whether the move is kept or not (1,595 nets after 20 iterations on
+# run R6's final database). Such nets carry no wire here, so the nets to route
+# again are counted by their missing wires. Round 2 of run R6 counted only
+# changed nets that still had a wire, and read 0.
 set signatures_after [net_signatures $block]
-set rerouted 0
-dict for {name pins} $signatures_after {
-  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
-    continue
-  }
+set changed [changed_nets $signatures_before $signatures_after]
+set stripped [llength [lmap name [unwired_nets $block] {expr {$name in $unwired_before ? [continue] : $name}}]]
+foreach name $changed {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
   }
 }
-puts "nets changed: $rerouted routed ones to route again"
+puts "nets changed: [llength $changed], nets whose wires the repair had removed: $stripped"
 
 # ---------------------------------------------------------------------------
 # Wires that end on a pin at a worker edge
@@ -291,6 +275,8 @@ foreach net [$block getNets] {
   }
 }
 puts "nets ending on a pin at a worker edge: $edge_nets to route again"
+set rerouted [llength [lmap name [unwired_nets $block] {expr {$name in $unwired_before ? [continue] : $name}}]]
+puts "nets to route again: $rerouted"
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco$suffix.rpt
 

@@ -73,3 +73,50 @@ proc build_footprints {} {
   }
   puts "masters: [dict size $::footprint_of] in [dict size $::footprints] footprints"
 }
+
+# Pins of each signal net, with the footprint, place and orientation of their
+# cells; a net whose entry changes gets its wires removed and routed again
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [dict get $::footprint_of [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list PIN [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Names of the nets that are new or whose signature changed
+proc changed_nets {before after} {
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Names of the signal nets with pins to join and no wire
+proc unwired_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
