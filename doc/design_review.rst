@@ -160,3 +160,131 @@ pitch to the derivation in section 17 of the specification.
      - ``ageing`` run (scan under full load, and a timestamp step of 1,100
        ticks followed by 2,400 back-to-back messages, which keeps the sweep late
        and gives it forced slots), TIMEOUT clamp in the ``ahb`` run.
+
+==============================
+2 ``UNMATCHED_DROP`` change
+==============================
+
+Release 1.3 adds ``CONTROL.UNMATCHED_DROP`` (AVP Slice Interface, section 7).
+Before any RTL was patched, the change was worked through against this
+specification and the interface alone, with concrete cases for the bit
+flipping while answers are in flight, a clear sweep, ``COUNTER_CLEAR`` in the
+same write, back-pressure with a full FIFO and the reset of either domain.
+Cases E-1 to E-13 are listed below with the fix that was made and the test
+that covers it. Cases marked low record rules that the text had to state. The
+``ahb`` run named below is the extended run of release 1.3 (AVP Slice
+Specification, section 19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - With ``rec_ready`` low and 63 words in the FIFO, an answer takes the last
+       room, samples 1 at edge 2 and returns the room at edge 3. If its FIFO
+       write read the live bit at edge 4 after a write of 0 landed at edge 3,
+       a request started on the returned room would put a 65th word into the
+       64-word FIFO.
+     - high
+     - The bit is sampled once, into the decision registered at edge 2. The
+       room return, the FIFO write and the count all follow that register,
+       and no later edge reads ``CONTROL``.
+     - ``ahb`` run, phase 3 (84 writes toggling the bit, 12 of them while the
+       FIFO is held nearly full), with the FIFO overflow and room assertions
+   * - E-2
+     - "Lands" had no edge, so the text could not say which answer first uses
+       the new bit, or whether an OKAY means that the bit is in force. The
+       write lands 4.1 to 6.1 core cycles after its address phase and at
+       least 12 core cycles before the OKAY.
+     - medium
+     - An answer whose edge 2 is the landing edge or earlier uses the old
+       value. Every answer whose edge 2 comes after the end of the AHB
+       transfer uses the new one.
+     - ``ahb`` run, phase 3 (each miss is checked against the write window)
+   * - E-3
+     - The ports do not show edge 2. With 20 missing answers waiting in the
+       ingress buffer, any of them can be the first one dropped. Without a
+       rule a testbench rejects a legal division or accepts kept, dropped,
+       kept.
+     - medium
+     - Concurrency row in the interface, section 10: the misses divide once,
+       in table order, and every answer whose last beat is accepted after the
+       write ends uses the new value.
+     - ``ahb`` run, phase 3 (exactly one division point per write)
+   * - E-4
+     - An idle identity that holds "while the bit is 0" is wrong: after 10
+       dropped misses and a write of 0, ``RECORDS`` stays 10 short of the sum.
+     - medium
+     - The identity is stated over the time since the last counter clear, with
+       both sums and the range between them.
+     - ``ahb`` run, at every phase break
+   * - E-5
+     - The edge at which a dropped miss is counted was not given, and
+       ``COUNTER_CLEAR`` in the same write had no stated outcome.
+     - medium
+     - A miss is counted at the same edge kept or dropped, and every field of a
+       ``CONTROL`` write acts at the landing edge.
+     - ``ahb`` run, phase 4 (0x0000_000F written while idle). Not run with
+       the FIFO full.
+   * - E-6
+     - Two statements become false while the bit is 1: no message lost without
+       a record (specification, section 9), and TIMEOUT then UNMATCHED when the
+       scan retires a request before its answer.
+     - medium
+     - Both statements qualified with ``UNMATCHED_DROP``.
+     - text only; no run ages requests with the bit at 1
+   * - E-7
+     - Room is reserved before the outcome is known, so an answer that will be
+       dropped waits for room, and back-pressure stalls it.
+     - low
+     - Stated in the interface, section 10.
+     - ``ahb`` run, phase 3 under back-pressure
+   * - E-8
+     - A write sets ``SCAN_ENABLE`` and ``UNMATCHED_DROP`` together, so a write
+       of 0x0000_0008 also stops the ageing scan.
+     - medium
+     - Read-modify-write rule and readback values in the interface,
+       section 7.
+     - ``ahb`` run (0xF reads 0x9, 0x8 reads 0x8, 0xFFFF_FFF6 reads 0x0)
+   * - E-9
+     - A ``CONTROL`` write of 0x0000_000B during a running sweep ignores its
+       ``CLEAR``, and the text did not say whether bits 0 and 3 still act.
+     - low
+     - Every field acts at the landing edge whether or not ``CLEAR`` starts a
+       sweep.
+     - not run during a sweep; ``ahb`` run, phase 6, writes 0x0000_000B
+       while idle
+   * - E-10
+     - A core reset returns ``CONTROL`` to 0x0000_0001, so UNMATCHED records
+       reappear after a lone core reset.
+     - low
+     - Stated: a core reset clears the bit, a fabric reset keeps it.
+     - ``ahb`` run (bit set before its core reset, 0x0000_0001 read after)
+   * - E-11
+     - A fabric reset one fabric cycle after the request of a ``CONTROL`` write
+       rose lets the write act whole or not at all.
+     - low
+     - Covered by the existing row for ``fabric_rst_n`` during a core register
+       transfer; software reads ``CONTROL`` back.
+     - not run with the bit; ``reset_fabric`` run for the transfer rule
+   * - E-12
+     - A phase that ends with dropped misses leaves no record to wait for, so
+       a testbench that waits for records writes the next phase's
+       ``CONTROL`` while they are still queued.
+     - medium
+     - Register writes at phase breaks (``phase_writes.hex``), and the
+       testbench waits until ``UNMATCHED`` reads the model's count.
+     - ``ahb`` run, phases 2, 4 and 6 end with misses
+   * - E-13
+     - A dropped answer has no end point for the table latency. Folding the bit
+       into the way select of cycle 1 would lengthen that stage.
+     - low
+     - The bit adds no edge. It is ANDed after the way select into the
+       decision register at edge 2 (two gates behind the status select), and
+       the latency bench measures misses with the bit at 0.
+     - latency bench on the patched RTL (4 cycles); timing of the ECO run

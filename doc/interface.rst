@@ -158,7 +158,7 @@ Address    Name                   Domain  Access  Reset         Content
 0x004      ``SCRATCH``            fabric  RW      0x0000_0000   32 bits, no function
 0x010      ``MATCH_CODE``         fabric  RW      not reset     staged code
 0x014      ``MATCH_VENDOR``       fabric  RW      not reset     staged vendor
-0x020      ``CONTROL``            core    RW      0x0000_0001   scan enable, clear, counter clear
+0x020      ``CONTROL``            core    RW      0x0000_0001   scan enable, clear, counter clear, unmatched drop
 0x024      ``STATUS``             core    RO      0x0000_0001   clear sweep busy, ingress level
 0x028      ``TIMEOUT``            core    RW      0x0000_1000   expiry age in ticks, 4,096
 0x02C      ``INT_STATUS``         core    RW1C    0x0000_0000   interrupt events
@@ -195,6 +195,7 @@ Register                  Bits     Field               Access  Reset  Meaning
 ``CONTROL``               0        ``SCAN_ENABLE``     RW      1      ageing scan runs
 ``CONTROL``               1        ``CLEAR``           W1      0      writing 1 starts a clear sweep, reads 0
 ``CONTROL``               2        ``COUNTER_CLEAR``   W1      0      writing 1 zeroes every counter, reads 0
+``CONTROL``               3        ``UNMATCHED_DROP``  RW      0      an answer that misses makes no record
 ``STATUS``                0        ``CLEAR_BUSY``      RO      1      a clear sweep is pending or running
 ``STATUS``                15:8     ``LEVEL``           RO      0      beats in the ingress buffer, 0 to 128
 ``TIMEOUT``               14:0     ``TICKS``           RW      4096   expiry age, a write of a 32-bit value above 30,000
@@ -218,6 +219,15 @@ Register                  Bits     Field               Access  Reset  Meaning
 ``MATCH_READ_CTRL``       2:0      ``ACTION``          RO             action of the selected entry
 ========================  =======  ==================  ======  =====  ========================================================
 
+A write of ``CONTROL`` sets ``SCAN_ENABLE`` and ``UNMATCHED_DROP`` together,
+and every field acts at the core edge at which the write lands, whether or not
+its ``CLEAR`` starts a sweep. To change one of the two RW bits, software reads
+``CONTROL`` and writes it back with only that bit changed. This is safe because
+``CLEAR`` and ``COUNTER_CLEAR`` read 0. A write of 0x0000_000F reads back as
+0x0000_0009. ``UNMATCHED_DROP`` is cleared by a core reset and kept by a fabric
+reset. Release 1.2 has no ``UNMATCHED_DROP``, and its bit 3 reads 0 and ignores
+writes.
+
 A ``MATCH_WRITE`` commits the staged ``MATCH_CODE`` and ``MATCH_VENDOR`` with its
 own fields as one entry. The actions and the match rules are given in the AVP
 Slice Specification, section 7. The readback registers read 0 when
@@ -240,15 +250,22 @@ Counter          Event
 ``REQUESTS``     a request operation ran
 ``ANSWERS``      an answer operation ran
 ``PAIRED``       a PAIRED record was made
-``UNMATCHED``    an UNMATCHED record was made
+``UNMATCHED``    an answer missed, with its UNMATCHED record kept or dropped
 ``EVICTED``      an EVICTED or REPLACED record was made
 ``TIMEOUTS``     a TIMEOUT record was made, by an insert or by the scan
 ``RECORDS``      a record transferred at the record port
 ===============  ==========================================================
 
-Once the block is idle, ``MESSAGES`` equals ``REQUESTS`` plus ``ANSWERS``, and
-``RECORDS`` equals the sum of ``PAIRED``, ``UNMATCHED``, ``EVICTED`` and
-``TIMEOUTS``.
+A miss is counted at the same edge whether its UNMATCHED record is kept or
+dropped.
+
+Once the block is idle, ``MESSAGES`` equals ``REQUESTS`` plus ``ANSWERS``. The
+counters' idle identity below holds when they were last cleared by a core reset
+or by a ``COUNTER_CLEAR`` written while the block was idle. ``RECORDS`` then
+equals the sum of ``PAIRED``, ``UNMATCHED``, ``EVICTED`` and ``TIMEOUTS`` if
+``UNMATCHED_DROP`` has been 0 since the clear, and the sum of ``PAIRED``,
+``EVICTED`` and ``TIMEOUTS`` if it has been 1 since. After a change of the bit in
+that time, ``RECORDS`` lies between the two sums.
 
 The events set the ``INT_STATUS`` bits of section 7, and writing 1 clears them.
 ``irq`` is the OR of ``INT_STATUS`` and ``INT_ENABLE`` bit by bit, synchronised
@@ -312,7 +329,8 @@ the testbench must accept both.
      - Both follow the same rules in slot order. The slot order depends on timing
        that the ports do not fix, so it is free. An answer to an expired request
        that is not yet retired gives PAIRED if it comes first, and TIMEOUT then
-       UNMATCHED if the scan comes first. A request into a full set with an
+       UNMATCHED if the scan comes first (TIMEOUT alone while
+       ``UNMATCHED_DROP`` is 1). A request into a full set with an
        expired way gives the same TIMEOUT record in either order.
    * - Scan TIMEOUT records and other records
      - The order is free. Records of message operations keep their order among
@@ -341,6 +359,18 @@ the testbench must accept both.
    * - ``TIMEOUT`` write and table operations
      - Operations that start after the write lands use the new value. Which
        operations those are is free.
+   * - ``UNMATCHED_DROP`` write and answers
+     - Each answer takes the bit at edge 2 of its operation, in table order, so
+       the answers that miss divide once into those that use the old value and
+       those that use the new one. Every answer whose edge 2 comes after the end
+       of the AHB write uses the new value, and every answer whose last beat is
+       accepted after that end does too. Where the division falls among answers
+       in the table during the transfer is free. UNMATCHED records already made
+       leave as usual.
+   * - ``UNMATCHED_DROP`` written with ``CLEAR`` or ``COUNTER_CLEAR``
+     - Every field acts at the edge at which the write lands. Operations in
+       flight complete, and those whose edge 2 follows that edge use the new
+       bit. A counter event at the landing edge is not counted.
    * - ``SCAN_ENABLE`` cleared and the scan
      - No scan visit starts after the write lands. A visit in flight completes.
    * - ``CLEAR`` and traffic

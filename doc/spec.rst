@@ -506,7 +506,9 @@ Bits       Content
 
 The table holds 256 sets of 4 ways. One operation can start in each slot, and
 slots come every two cycles at a fixed phase. Each operation writes at most one
-way and makes at most one record, so no message is lost without a record.
+way and makes at most one record. While ``CONTROL.UNMATCHED_DROP`` is 0 no
+message is lost without a record. While it is 1, an answer that misses makes no
+record and is seen only in the ``UNMATCHED`` counter.
 
 9.1 Operations
 --------------
@@ -530,7 +532,9 @@ scan visit       some way expired                             expired way of gre
 scan visit       no way expired                               none                            none
 ===============  ===========================================  ==============================  ===========
 
-An answer to an expired request that has not been retired yet is paired.
+An answer to an expired request that has not been retired yet is paired. While
+``CONTROL.UNMATCHED_DROP`` is 1, an answer that misses writes nothing and makes
+no record. Its ``UNMATCHED`` count is kept.
 
 9.2 Slots
 ---------
@@ -645,6 +649,14 @@ edge 2      decision registered (way, hit, record kind)
 edge 3      both record macros of the chosen way read
 edge 4      key word and record macros of the chosen way written, record built
 ==========  ===================================================================================
+
+``CONTROL.UNMATCHED_DROP`` is sampled once for each operation, at edge 2, into
+the registered decision. An answer that misses with the sample at 1 is
+registered as making no record, so it returns its FIFO room at edge 3 like any
+operation without a record, writes no FIFO word at edge 4 and is still counted
+in ``UNMATCHED``. No later edge reads the register, and the bit adds no edge to
+the pipeline. An answer whose edge 2 is the edge at which a ``CONTROL`` write
+lands, or an earlier one, uses the old value.
 
 The latency from edge 0 to the key write that records the hit, miss or delete is
 4 cycles in the plan. The limit is 6 cycles, so writes may move to a later even
@@ -1033,7 +1045,10 @@ Run                Content                                                      
 ``malformed``      every rule of section 6.3 among good messages, and a Diameter message
                    cut short behind the header of its last AVP between header-dense answers
 ``ahb``            every register, reset values, access types, unmapped addresses, wrong
-                   size, counters against the model, ``irq``
+                   size, counters against the model, ``irq``, and from release 1.3
+                   ``UNMATCHED_DROP``: readback, writes at phase breaks with
+                   ``CLEAR`` and ``COUNTER_CLEAR``, and 84 writes toggling the bit in
+                   mid-traffic, some with the FIFO held nearly full
 ``match_update``   repeated entry rewrites under matching traffic
 ``ageing``         timeouts by scan and by insert, four expired ways in one set during
                    back-to-back answers, a late sweep under full load
@@ -1099,6 +1114,17 @@ File               Line format
                    free order (scan timeouts), [255:0] record
 ``counters.hex``   9 lines: expected counters from ``MESSAGES`` to ``RECORDS`` in address order
 =================  ====================================================================================
+
+From release 1.3 the ``ahb`` case adds two files. ``phase_writes.hex`` holds
+register writes tied to phases, {phase[15:0], kind[3:0], address[11:0],
+data[31:0]}. Kind 0 is written at the break into the phase, and kind 1 makes
+the testbench toggle ``CONTROL.UNMATCHED_DROP`` in mid-traffic during the
+phase. ``drops.hex`` gives for each record of such a phase that is UNMATCHED
+the index of its answer's end beat, so that the testbench can check the one
+division of the misses that interface section 10 allows. Before a write at a
+phase break and before the final counter read, the testbench waits until
+``UNMATCHED`` reads the model's count, since a dropped answer leaves no record
+to wait for.
 
 At a phase break the testbench waits until every expected record so far has
 arrived, drives the phase's timestamp and waits its settle cycles. A settle of
