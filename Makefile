@@ -138,9 +138,7 @@ gds: eco
 # written in a session that holds its corner alone. Every view is then read
 # by its consumer, and the models' port slack is held to the flat run's; a
 # view that fails to read fails the target.
-VIEWS           := $(BUILD)/views
 VIEW_SCRIPTS    := flow/scripts/views.tcl flow/scripts/timing_model.tcl $(wildcard flow/scripts/view_*)
-VIEW_ENV        := VIEWS_DIR=$(VIEWS) STAGE_DIR=$(BUILD)
 
 # A model arc is one value without the block's own 5% derates, so its port
 # slack may be better than flat by up to 10% of the SS clock latency (34 ps).
@@ -149,27 +147,36 @@ VIEW_ENV        := VIEWS_DIR=$(VIEWS) STAGE_DIR=$(BUILD)
 VIEWS_MARGIN_PS    ?= 35
 VIEWS_ASYNCHRONOUS := core_rst_n
 
+# $(call views_commands,DIR,ORFS WORK_HOME): the views of DIR/final.odb in DIR/views
+define views_commands
+  mkdir -p $(1)/reports && \
+  $(call openroad,views,VIEWS_DIR=$(1)/views STAGE_DIR=$(1) WORK_HOME=$(2)) && \
+  $(call openroad,view_lef,VIEWS_DIR=$(1)/views STAGE_DIR=$(1) WORK_HOME=$(2)) && \
+  for mode in func capture shift; do \
+    $(call openroad,view_sdc,VIEWS_DIR=$(1)/views STAGE_DIR=$(1) WORK_HOME=$(2) VIEWS_MODE=$$mode) || exit 1; done && \
+  for corner in slow typical fast; do \
+    $(call openroad,timing_model,VIEWS_DIR=$(1)/views STAGE_DIR=$(1) WORK_HOME=$(2) VIEWS_CORNER=$$corner) || exit 1; done && \
+  $(call openroad,view_read,VIEWS_DIR=$(1)/views STAGE_DIR=$(1) WORK_HOME=$(2)) && \
+  $(call openroad,view_power,VIEWS_DIR=$(1)/views STAGE_DIR=$(1) WORK_HOME=$(2)) && \
+  for mode in func capture shift; do \
+    VIEWS_DIR=$(1)/views STAGE_DIR=$(1) VIEWS_CORNER=slow VIEWS_MODE=$$mode VIEWS_SDC=$(1)/views/avp_slice_$$mode.sdc \
+      sta -no_splash -exit flow/scripts/view_flat.tcl || exit 1; done && \
+  for corner in slow typical fast; do \
+    VIEWS_DIR=$(1)/views STAGE_DIR=$(1) VIEWS_CORNER=$$corner VIEWS_MODE=func VIEWS_SDC=$(1)/views_compare.sdc \
+      VIEWS_PORTS=$(1)/views_ports_$$corner.txt sta -no_splash -exit flow/scripts/view_flat.tcl || exit 1; \
+    VIEWS_DIR=$(1)/views STAGE_DIR=$(1) VIEWS_CORNER=$$corner VIEWS_MARGIN=$(VIEWS_MARGIN_PS) \
+      VIEWS_ASYNCHRONOUS="$(VIEWS_ASYNCHRONOUS)" sta -no_splash -exit flow/scripts/view_model.tcl || exit 1; done && \
+  $(PYTHON) flow/scripts/view_gds.py $(1)/final.gds $(1)/views/avp_slice.lef
+endef
+
+VIEWS_SUMMARY := -e "^macro avp_slice" -e "^OVERLAP" -e "^model " -e "read back clean" -e "reaches" -e "^mode " \
+  -e "^parasitics on" -e "^ports at" -e "excluded:" -e "^top cell" -e "^notch" -e "^empty cell" \
+  -e "^pin labels" -e "^M5 density"
+
 views: eco gds
 	$(call stage,views,$(BUILD)/final.odb $(BUILD)/final.gds $(SETTINGS) $(VIEW_SCRIPTS),$(BUILD)/reports/views_ports_fast.txt,\
-	  mkdir -p $(BUILD)/reports && \
-	  $(call openroad,views,VIEWS_DIR=$(VIEWS)) && \
-	  $(call openroad,view_lef,VIEWS_DIR=$(VIEWS)) && \
-	  for mode in func capture shift; do $(call openroad,view_sdc,VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode) || exit 1; done && \
-	  for corner in slow typical fast; do $(call openroad,timing_model,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner) || exit 1; done && \
-	  $(call openroad,view_read,VIEWS_DIR=$(VIEWS)) && \
-	  $(call openroad,view_power,VIEWS_DIR=$(VIEWS)) && \
-	  for mode in func capture shift; do \
-	    $(VIEW_ENV) VIEWS_CORNER=slow VIEWS_MODE=$$mode VIEWS_SDC=$(VIEWS)/avp_slice_$$mode.sdc \
-	      sta -no_splash -exit flow/scripts/view_flat.tcl || exit 1; done && \
-	  for corner in slow typical fast; do \
-	    $(VIEW_ENV) VIEWS_CORNER=$$corner VIEWS_MODE=func VIEWS_SDC=$(BUILD)/views_compare.sdc VIEWS_PORTS=$(BUILD)/views_ports_$$corner.txt \
-	      sta -no_splash -exit flow/scripts/view_flat.tcl || exit 1; \
-	    $(VIEW_ENV) VIEWS_CORNER=$$corner VIEWS_MARGIN=$(VIEWS_MARGIN_PS) VIEWS_ASYNCHRONOUS="$(VIEWS_ASYNCHRONOUS)" \
-	      sta -no_splash -exit flow/scripts/view_model.tcl || exit 1; done && \
-	  $(PYTHON) flow/scripts/view_gds.py $(BUILD)/final.gds $(VIEWS)/avp_slice.lef)
-	@grep -h -e "^macro avp_slice" -e "^OVERLAP" -e "^model " -e "read back clean" -e "reaches" -e "^mode " \
-	  -e "^parasitics on" -e "^ports at" -e "excluded:" -e "^top cell" -e "^notch" -e "^empty cell" \
-	  -e "^pin labels" -e "^M5 density" $(LOGS)/views.log
+	  $(call views_commands,$(BUILD),$(BUILD)/orfs))
+	@grep -h $(VIEWS_SUMMARY) $(LOGS)/views.log
 
 # Every stage from the checkout to GDS and the views, then the sign-off
 # command and the project's own checks. It takes hours and runs outside CI.
@@ -188,3 +195,48 @@ signoff: gds views
 	cat $(BUILD)/reports/clocks_final.txt; \
 	echo "own checks and sign-off: status $$status"; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Functional ECO on the signed-off layout
+# ---------------------------------------------------------------------------
+
+# The patches in eco/ apply to a copy of the sources, whose design.json names
+# the copy. The patched RTL is synthesized with the base settings, and the
+# ECO stage adds its logic to the base's routed database.
+ECO         := build/avp_slice_eco
+ECO_SOURCE  := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ECO)/orfs DESIGN_JSON=$(ECO_SOURCE)/design.json
+
+.PHONY: eco-source eco-synth
+
+eco-source:
+	$(call stage,eco_source,design.json $(RTL) $(shell find tb model tests models -type f | sort) eco/source.py $(ECO_PATCHES),$(ECO_SOURCE)/design.json,\
+	  $(PYTHON) eco/source.py --out $(ECO_SOURCE) $(ECO_PATCHES))
+
+eco-synth: eco-source
+	$(call stage,eco_synth,$(ECO_SOURCE)/design.json $(shell find $(ECO_SOURCE)/rtl -type f 2>/dev/null | sort) $(SETTINGS) flow/scripts/synth_names.tcl,$(ECO)/1_synth.v,\
+	  $(ECO_ORFS) clean_synth && $(ECO_ORFS) synth && cp $(ECO)/orfs/results/asap7/avp_slice/base/1_2_yosys.v $(ECO)/1_synth.v)
+
+# The ECO's logic is added to the base's final database in place, and only
+# the nets that change are routed again
+.PHONY: eco-layout eco-gds eco-views eco-signoff
+
+eco-layout: eco-synth eco
+	$(call stage,eco_layout,$(BUILD)/final.odb $(BUILD)/final.spef $(SETTINGS) eco/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_report.tcl,$(ECO)/final.odb,\
+	  mkdir -p $(ECO)/reports && \
+	  $(call openroad,eco_layout,RUN_SCRIPT=eco/eco.tcl STAGE_DIR=$(ECO) WORK_HOME=$(ECO)/orfs ECO_START_DIR=$(BUILD)) && \
+	  $(call openroad,clock_report,STAGE_DIR=$(ECO) WORK_HOME=$(ECO)/orfs CLOCK_REPORT_STAGE=final))
+	@cat $(ECO)/reports/eco.txt $(ECO)/reports/eco_cells.txt | head -12
+
+eco-gds: eco-layout
+	$(call stage,eco_gds,$(ECO)/final.odb flow/config.mk flow/scripts/gds.tcl,$(ECO)/final.gds,\
+	  $(call openroad,gds,STAGE_DIR=$(ECO) WORK_HOME=$(ECO)/orfs) && \
+	  $(ECO_ORFS) do-klayout_tech do-klayout do-gds-merged && \
+	  cp $(ECO)/orfs/results/asap7/avp_slice/base/6_1_merged.gds $(ECO)/final.gds)
+
+eco-views: eco-gds
+	$(call stage,eco_views,$(ECO)/final.odb $(ECO)/final.gds $(SETTINGS) $(VIEW_SCRIPTS),$(ECO)/reports/views_ports_fast.txt,\
+	  $(call views_commands,$(ECO),$(ECO)/orfs))
+	@grep -h $(VIEWS_SUMMARY) $(LOGS)/eco_views.log

@@ -42,6 +42,7 @@ def run(command, log):
 def main():
     parser = argparse.ArgumentParser(description="Four-state RTL simulation of the slice after reset")
     parser.add_argument("--work", default="build/four_state", help="scratch folder")
+    parser.add_argument("--design", default="design.json", help="design file naming the RTL")
     parser.add_argument("--skip-reset", action="store_true", help="never assert the resets, which must fail")
     options = parser.parse_args()
 
@@ -50,7 +51,7 @@ def main():
     started = time.time()
 
     # sources
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / options.design).read_text())
     models = [f"models/{macro}.sv" for macro in design["macros"]]
     sources = ["scripts/four_state_tb.sv", "scripts/scan_shift_icg.v"] + models + design["files"]
     for source in sources:
