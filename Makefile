@@ -178,14 +178,25 @@ views: eco gds
 	  $(call views_commands,$(BUILD),$(BUILD)/orfs))
 	@grep -h $(VIEWS_SUMMARY) $(LOGS)/views.log
 
-# Every stage from the checkout to GDS and the views, then the sign-off
-# command and the project's own checks. It takes hours and runs outside CI.
-SIGNOFF_OUT   ?= build/signoff/avp_slice
-SIGNOFF_CORES ?= 6
+# Every stage from the checkout to GDS and the views of both releases, then
+# the sign-off command on both configurations and the project's own checks on
+# both final databases. It takes hours and runs outside CI. The two sign-off
+# runs go side by side. The base's figures are held to those recorded for
+# release 1.2, and the ECO's are recorded.
+SIGNOFF_OUT     ?= build/signoff/avp_slice
+ECO_SIGNOFF_OUT ?= build/signoff/avp_slice_eco
+SIGNOFF_CORES   ?= 6
 
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	status=0; \
-	signoff run signoff/avp_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/avp_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) > $(BUILD)/reports/signoff.txt 2>&1 & \
+	base=$$!; \
+	signoff run signoff/avp_slice_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) --record > $(ECO)/reports/signoff.txt 2>&1 & \
+	eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/reports/signoff.txt $(ECO)/reports/signoff.txt; \
+	echo "=== own checks, release 1.2 database"; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	CHECK_STAGE=final CHECK_DB=$(BUILD)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.odb --work $(BUILD)/scan_shift || status=1; \
@@ -193,6 +204,13 @@ signoff: gds views
 	bash tests/latency/run.sh || status=1; \
 	$(PYTHON) flow/scripts/route_picture.py $(BUILD)/final.gds $(CURDIR)/$(BUILD)/reports/routed.png || status=1; \
 	cat $(BUILD)/reports/clocks_final.txt; \
+	echo "=== own checks, ECO database"; \
+	CHECK_STAGE=final CHECK_DB=$(ECO)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(ECO)/final.odb --work $(ECO)/scan_shift || status=1; \
+	$(PYTHON) scripts/four_state.py --design $(ECO_SOURCE)/design.json --work $(ECO)/four_state || status=1; \
+	DESIGN=$(ECO_SOURCE)/design.json OUT=$(ECO)/latency bash tests/latency/run.sh || status=1; \
+	$(MAKE) --no-print-directory eco-pictures || status=1; \
+	cat $(ECO)/reports/clocks_final.txt; \
 	echo "own checks and sign-off: status $$status"; \
 	exit $$status
 
@@ -221,7 +239,7 @@ eco-synth: eco-source
 
 # The ECO's logic is added to the base's final database in place, and only
 # the nets that change are routed again
-.PHONY: eco-layout eco-gds eco-views eco-signoff
+.PHONY: eco-layout eco-gds eco-views eco-pictures
 
 eco-layout: eco-synth eco
 	$(call stage,eco_layout,$(BUILD)/final.odb $(BUILD)/final.spef $(SETTINGS) eco/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_report.tcl,$(ECO)/final.odb,\
@@ -240,3 +258,12 @@ eco-views: eco-gds
 	$(call stage,eco_views,$(ECO)/final.odb $(ECO)/final.gds $(SETTINGS) $(VIEW_SCRIPTS),$(ECO)/reports/views_ports_fast.txt,\
 	  $(call views_commands,$(ECO),$(ECO)/orfs))
 	@grep -h $(VIEWS_SUMMARY) $(LOGS)/eco_views.log
+
+# Placed cells by unit, and the same map with the ECO's cells marked
+eco-pictures:
+	SHAPES_DB=$(ECO)/final.odb SHAPES_OUT=$(ECO)/reports/units.tsv openroad -exit -no_splash flow/scripts/shapes.tcl
+	$(PYTHON) flow/scripts/unit_picture.py $(ECO)/reports/units.tsv $(ECO)/reports/units.png
+	SHAPES_DB=$(ECO)/final.odb SHAPES_OUT=$(ECO)/reports/added.tsv SHAPES_MARK=$(ECO)/reports/eco_added.txt \
+	  openroad -exit -no_splash flow/scripts/shapes.tcl
+	$(PYTHON) flow/scripts/unit_picture.py $(ECO)/reports/added.tsv $(ECO)/reports/added.png \
+	  --caption "cells added by the ECO"

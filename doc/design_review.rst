@@ -166,8 +166,8 @@ pitch to the derivation in section 17 of the specification.
 ==============================
 
 Release 1.3 adds ``CONTROL.UNMATCHED_DROP`` (AVP Slice Interface, section 7).
-Before any RTL was patched, the change was worked through against this
-specification and the interface alone, with concrete cases for the bit
+The change was worked through against the specification and the interface
+alone, without the RTL or its patch, with concrete cases for the bit
 flipping while answers are in flight, a clear sweep, ``COUNTER_CLEAR`` in the
 same write, back-pressure with a full FIFO and the reset of either domain.
 Cases E-1 to E-13 are listed below with the fix that was made and the test
@@ -284,7 +284,8 @@ Specification, section 19).
      - A dropped answer has no end point for the table latency. Folding the bit
        into the way select of cycle 1 would lengthen that stage.
      - low
-     - The bit adds no edge. It is ANDed after the way select into the
-       decision register at edge 2 (two gates behind the status select), and
-       the latency bench measures misses with the bit at 0.
+     - The bit adds no edge. An answer misses exactly when it writes no key,
+       so the drop joins the decision register at edge 2 in one gate behind
+       the key-write select, and the latency bench measures misses with the
+       bit at 0.
      - latency bench on the patched RTL (4 cycles); timing of the ECO run

@@ -183,6 +183,10 @@ any time. The minimum lengths are given in the AVP Slice Specification, section
    ``in_ready`` rises at the same time.
 5. Write the match entries (``MATCH_CODE``, ``MATCH_VENDOR``, then
    ``MATCH_WRITE`` for each), ``TIMEOUT`` and ``INT_ENABLE``.
+6. From release 1.3, set ``CONTROL.UNMATCHED_DROP`` if answers that miss the
+   table are to make no record. ``CONTROL`` is changed by reading it and writing
+   it back with bit 3 changed, so that ``SCAN_ENABLE`` keeps its value. A core
+   reset clears the bit, so software sets it again after each core reset.
 
 Until the match entries are written, messages are decoded and paired with no
 digest or address extracted. Either reset can later be applied alone, in

@@ -16,12 +16,13 @@ gds   = "build/avp_slice_eco/final.gds"
 # Start of the ECO
 # ------------------------------------------------------------------
 
-# Release 1.2's routed database. Only filler and decap cells give way.
+# Release 1.2's routed database. The one gate removed drove only the old
+# input of the UNMATCHED event flop (build/avp_slice_eco/reports/eco_cells.txt).
 [frozen]
 start  = "build/avp_slice/final.odb"
 keep   = ["ports", "pins", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler and decap cells next to the new cells are removed to free their sites, and the gaps left are filled again"
+except = ["u_txt._11988_"]
+reason = "the AND2 that fed the UNMATCHED event flop loads nothing once that flop counts dropped misses too, so the ECO removes it"
 
 [[goal]]
 figure = "cells_moved"
