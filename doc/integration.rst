@@ -13,16 +13,17 @@ its ingress, and sends its records to the DMA block across the slice. Its
 function, ports and registers are given in the AVP Slice Specification and the AVP
 Slice Interface.
 
-Release 1.2 hands off the final database of run R6 (runs/runs.rst, section
-17), built by ``make views``. That run ended SIGNOFF PASS, with setup at
-+17.0 ps at SS and hold at +5.6 ps at FF, so the block is signed off. R6
-repeats R5 up to routing and differs from it only in the ECO stage. The view
-read-backs, the model comparison and the layout figures of sections 2 and 6
-were first measured on run R3's database and are named as R3's. The clock
-tree, scan and table latency figures of sections 3, 4 and 8 were measured on
-run R4 (release 1.0) and are named as R4's; R6's clock arrivals are in
-runs/r6/eco.txt. The supply straps and the drop of section 5 are R5's, and
-R6's sign-off read the same drop.
+Release 1.3 hands off the ECO database of run R7 (runs/runs.rst, section
+19), built by ``make eco-views``. Run R7 rebuilt release 1.2's database from
+an empty folder, identical to run R6's, and added the ``UNMATCHED_DROP``
+register of the AVP Slice Interface, section 7, to it as an ECO: 19 cells
+placed in free sites and 47 nets routed again, with no cell of release 1.2
+moved. The views' read-back, the model comparison, the clock tree and the scan
+chains of sections 3 and 6 were measured on R7's ECO database. The outline and
+pins of section 2 are unchanged from release 1.2, and their figures come from
+run R3. The supply straps and the drop of section 5 are R5's, and R7's
+sign-off read the same drop on both databases. The table latency of section 8
+was measured on run R4 and again on the patched RTL of release 1.3.
 
 ====================================
 2 Outline, notch and abstract
@@ -143,23 +144,25 @@ Pin                Kind                         Requirement at the top
 The block's budgets count from the mean clock arrival at its port registers,
 and its Liberty views give the clock latency to those registers at each corner.
 The top balances its own registers on the ingress, record, timestamp and AHB
-paths to that latency. The tree of run R4 on the final database is listed
-below. The SRAM clock figures rest on typical-only views and are estimates.
+paths to that latency. The tree of R7's ECO database is listed below. The
+SRAM clock figures rest on typical-only views and are estimates.
 
 ==========================  ========  =======  ========  =======
 Clock and sinks             SS mean   SS skew  FF mean   FF skew
 ==========================  ========  =======  ========  =======
-``core_clk`` flops          407.6 ps  66.2 ps  212.1 ps  57.0 ps
-``core_clk`` SRAM clocks    444.5 ps  42.8 ps  228.9 ps  32.0 ps
-``fabric_clk``              162.2 ps  8.2 ps   77.3 ps   4.9 ps
+``core_clk`` flops          364.2 ps  82.6 ps  191.2 ps  49.1 ps
+``core_clk`` SRAM clocks    408.2 ps  35.9 ps  215.4 ps  27.0 ps
+``fabric_clk``              180.5 ps  6.8 ps   86.1 ps   6.8 ps
 ==========================  ========  =======  ========  =======
 
 The only crossings between the two clocks are inside the block, and its
 constraints bound them. The top adds no exception for them.
 
-The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. In run R4 chains 0
-to 4 held 1,136 ``core_clk`` flops each and chains 5 and 6 held 1,135, and
-chain 7 held the 191 ``fabric_clk`` flops. The scan flops have only an
+The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. In R7's ECO
+database chains 0 to 5 hold 1,136 ``core_clk`` flops each and chain 6 holds
+1,135, and chain 7 holds the 191 ``fabric_clk`` flops. The ``UNMATCHED_DROP``
+flop joined chain 5, the nearest chain that kept the core chains within one
+flop. The scan flops have only an
 inverted output, so a chain may invert its data, and the shift simulation takes
 each chain's polarity from the netlist.
 
@@ -220,8 +223,8 @@ The block's static drop is signed off at 2% per rail, measured from its M9 pins,
 and designed to 1% (AVP Slice Specification, section 17). The drop of the chip's
 grid up to those pins adds to the block's own, so the top's share of the chip
 limit must hold it. The plan estimates 100 mW for one block, 60 mW of it in the
-fifteen macros. Runs R5 and R6 measured 134.5 mW and a static drop of 0.76%
-on VDD and 0.67% on VSS. Run R4, with the mesh at 20.16 um, had 5.32% on VDD at the
+fifteen macros. Runs R5, R6 and R7 (both databases) measured 134.5 mW and a
+static drop of 0.76% on VDD and 0.67% on VSS. Run R4, with the mesh at 20.16 um, had 5.32% on VDD at the
 ingress register file ``u_ing/u_low/u_macro`` (AVP Slice Specification,
 section 17.4). These power and drop figures
 rest on typical-only SRAM views and are estimates.
@@ -233,10 +236,11 @@ rest on typical-only SRAM views and are estimates.
 6.1 Files
 ---------
 
-``make views`` writes the views below from the final database into
-``build/avp_slice/views/``, and reads the GDS that ``make gds`` streams into
-``build/avp_slice/``. None of them is committed. Each was written and read back
-from a copy of the final database and GDS of run R3 (section 6.2).
+``make eco-views`` writes the views below from the ECO's final database into
+``build/avp_slice_eco/views/``, and reads the GDS that ``make eco-gds`` streams
+into ``build/avp_slice_eco/``. ``make views`` does the same for release 1.2's
+database in ``build/avp_slice/``. None of them is committed. Section 6.2 gives
+their read-back on R7's ECO database.
 
 =============  ==================================  ==============================================================
 View           File                                Content
@@ -272,11 +276,11 @@ driver into every arc.
 -------------
 
 Every view is read once by its consumer, and a view that fails to read, or
-reads with a warning, fails ``make views``. The checks and their results on run
-R3's final database are listed below.
+reads with a warning, fails ``make eco-views``. The checks and their results on
+R7's ECO database are listed below.
 
 =====================  ======================  ===========================================================================
-View                   Reader                  Result on R3
+View                   Reader                  Result on R7's ECO database
 =====================  ======================  ===========================================================================
 LEF                    OpenROAD                one BLOCK of 268.920 x 179.280 um with 570 pins; with the OVERLAP layer
                                                declared, an L of 6 corners and 36,159.0 um2; obstructions cover 100% of
@@ -286,14 +290,14 @@ LEF                    OpenROAD                one BLOCK of 268.920 x 179.280 um
 Liberty, 3 corners     OpenROAD                read without a warning; 782 arcs each, every LEF signal pin present,
                                                2 arcs marked as SRAM estimates
 netlist, SPEF, SDC     OpenSTA (``sta``)       each mode at SS read without a warning; every loaded driver annotated
-                                               (146 drivers without a load: 16 unread inputs and 130 dummy clock
-                                               loads); setup WNS -38.65 ps and TNS -1,398.7 ps in func and capture,
-                                               as the sign-off of run R3 found, hold +16.0 ps at SS; shift setup +316.8
-                                               ps, hold +24.7 ps
-power-aware netlist    OpenROAD                linked on the kit's LEFs; VDD and VSS reach all 60,297 standard cells,
+                                               (208 drivers without a load, not broken down); setup +16.82 ps and TNS
+                                               0 in func and capture, as the sign-off of R7's ECO database found, hold
+                                               +21.77 ps at SS; shift setup +291.87 ps, hold +22.47 ps
+power-aware netlist    OpenROAD                linked on the kit's LEFs; VDD and VSS reach all 59,509 standard cells,
                                                and the 15 macros in the file
-GDS                    KLayout                 one top cell ``avp_slice`` of 268.920 x 179.280 um; nothing on M1 to M9
-                                               or V1 to V9 in the notch; all 570 pin labels; 15 empty SRAM cells
+GDS                    KLayout                 one top cell ``avp_slice`` of 268.920 x 179.280 um with 241 cells;
+                                               nothing on M1 to M9 or V1 to V9 in the notch; all 570 pin labels; 15
+                                               empty SRAM cells
 =====================  ======================  ===========================================================================
 
 The models' port timing is compared with the flat run in section 6.3.
@@ -314,30 +318,31 @@ on its path to the port register, and an output's hold takes the
 clock-to-output of its one arc. The differences scale with the clock latency
 (about 20 ps at SS and 11 ps at FF on the ingress inputs). The margin of ``make views`` is therefore 35 ps,
 10% of the SS latency of ``core_clk`` in run R3 (342.6 ps), and a model that
-departs further fails the target. The differences on run R3's final database
+departs further fails the target. The differences on R7's ECO database
 (model slack less flat slack, in ps) are listed below.
 
 =====================================  =====  ===========  ===========  ===========  ===========
 Ports                                  Ports  SS setup     SS hold      FF setup     FF hold
 =====================================  =====  ===========  ===========  ===========  ===========
-``in_*`` inputs                        153    +17.6..21.2  +18.0..21.5  +10.7..12.3  +10.9..12.6
-``timestamp``                          32     +18.8..21.4  +19.1..21.1  +11.1..12.5  +11.4..12.8
-``ahb_*`` inputs, ``fabric_rst_n``     52     +13.1..23.5  +10.2..12.6  +7.5..13.5   +5.6..7.3
-``rec_ready`` (SRAM arc, estimate)     1      +31.0        +20.2        +21.0        +15.8
-``rec_data``, ``rec_valid``            257    +0.2..1.9    +15.3..21.7  +0.2..2.4    +6.4..10.7
-``in_ready``                           1      +0.3         +17.7        +0.3         +8.9
-``ahb_*`` outputs, ``irq``             35     +0.2..1.2    +8.6..12.0   +0.2..1.0    +4.0..5.4
+``in_*`` inputs                        153    +18.1..26.8  +18.4..26.0  +11.2..15.7  +11.4..16.0
+``timestamp``                          32     +19.5..22.0  +19.9..21.5  +11.6..12.8  +11.9..13.2
+``ahb_*`` inputs, ``fabric_rst_n``     52     +12.7..33.2  +9.3..15.7   +7.3..17.4   +5.4..8.9
+``rec_ready`` (SRAM arc, estimate)     1      +31.9        +21.6        +20.0        +13.3
+``rec_data``, ``rec_valid``            257    +0.2..2.3    +15.1..22.4  +0.2..3.4    +5.7..11.2
+``in_ready``                           1      +0.6         +19.4        +0.6         +9.5
+``ahb_*`` outputs, ``irq``             35     +0.2..2.6    +8.7..12.5   +0.2..2.4    +3.0..6.0
 =====================================  =====  ===========  ===========  ===========  ===========
 
-At TT the worst differences were +24.5 ps (setup) and +19.1 ps (hold), both at
-``rec_ready``. The 15 unread inputs and ``ahb_htrans[0]`` have no arc on either
+At TT the worst differences were +24.1 ps (setup, at ``rec_ready``) and +20.0
+ps (hold, at ``in_data[3]``). The widest at SS is +33.2 ps at ``ahb_haddr[3]``,
+inside the 35 ps margin. The 15 unread inputs and ``ahb_htrans[0]`` have no arc on either
 side, and the scan ports have none in func mode. ``scan_en`` and ``test_mode``
 are held by case analysis.
 
 ``core_rst_n`` is left out. Its bound is a 0.94 ns maximum delay that ignores
 the clock latency, and the model turns it into a setup arc that counts the
-latency, so the model shows 1,165.9 ps of slack at SS where the flat run shows
-891.8 ps. The top times ``core_rst_n`` with the block's SDC, not with the
+latency, so the model shows 1,198.2 ps of slack at SS where the flat run shows
+893.3 ps. The top times ``core_rst_n`` with the block's SDC, not with the
 model. A top that times the ports on the models keeps 35 ps of margin at the
 block's ports, or times them flat on the netlist and SPEF.
 
@@ -351,10 +356,10 @@ with a 10% derate. These figures rest on them and are estimates:
   the output FIFO macro ``u_out/u_fifo/u_macro`` (fakeram7_64x256); each carries
   the user attribute ``sram_view : "typical only"`` and a comment naming the
   macro, and each model's header says so,
-- every slack of run R3 on a path that starts or ends at a macro, and the
+- every slack of run R7 on a path that starts or ends at a macro, and the
   ``core_clk`` latency to the SRAM clock pins in section 3, whose load comes
   from the typical views,
-- the power of run R3 in section 5, whose macro share comes from the typical
+- the power in section 5, whose macro share comes from the typical
   views.
 
 No other port arc passes a macro: every other input is registered at the port,
@@ -373,9 +378,10 @@ rows by the routing and ECO stages, so the rows are full. For metal fill the
 kit offers no rules: the platform sets no ``FILL_CONFIG`` for the flow's
 ``density_fill``, and its KLayout deck has no density rule. The only density
 rule of the kit's technology LEF for the block's layers is on M5, 15% to 90% in
-20 um windows stepped by 10 um. In run R3's GDS, M5 covers 5.5% of the L, and
-256 of the 283 windows that lie inside the L are below 15% (0.3% to 22.9%). The
-sign-off DRC of run R3, which drew 98 of 486 windows, passed without fill.
+20 um windows stepped by 10 um. In the GDS of R7's ECO database, M5 covers
+5.6% of the L, and 259 of the 283 windows that lie inside the L are below 15%
+(0.3% to 24.8%). The sign-off DRC of R7's ECO database, which drew 98 of 486 windows,
+passed without fill.
 
 =============
 7 Rebank map
