@@ -110,7 +110,10 @@ Release 1.3 is the commit that adds this section. Its `make signoff` is run
 R7 (runs/runs.rst, sections 18 and 19, with the figures in
 [runs/signoff.csv](runs/signoff.csv) and the reports in `runs/r7/`); its
 verdict is SIGNOFF PASS for the ECO and for release 1.2's rebuilt database.
-@RELEASECHECK@ The hand-off views come from `make eco-views` on R7's ECO
+`signoff run signoff/avp_slice_eco.toml --release` on the same database and
+figures ended `SIGNOFF PASS avp_slice-eco: 29 passed`, with the record check
+comparing runs/signoff.csv ([runs/r7/release_eco.txt](runs/r7/release_eco.txt);
+lock was N/A there and passed in the main checkout).The hand-off views come from `make eco-views` on R7's ECO
 database, and the integration notes are [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.2
@@ -122,8 +125,7 @@ verdict is SIGNOFF PASS. `signoff run signoff/avp_slice.toml --release` on
 the same database and figures ended `SIGNOFF PASS avp_slice: 29 passed`,
 with the record check comparing runs/signoff.csv
 ([runs/r6/release.txt](runs/r6/release.txt)). The hand-off views come from `make views`
-on R6's final database, and the integration notes are
-[doc/integration.rst](doc/integration.rst).
+on R6's final database. The integration notes now describe release 1.3.
 
 ## Release 1.1
 
@@ -148,7 +150,7 @@ with pytest. `.ci/run` installs Icarus, make, patch and pytest when they are mis
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, and for the ECO configuration its patched sources and sign-off lock, design, bench and mutants, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (about 25 minutes here at commit 88e58cb, beside other flow runs; all 10 steps passed) |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, and for the ECO configuration its patched sources and sign-off lock, design, bench and mutants, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (about 28 minutes here at commit 8b37ddd, beside a sign-off run; all 10 steps passed) |
 | `make report` | synthesis, floorplan, power grid, scan, global placement and reports in `build/avp_slice/` |
 | `make gds` | then the clock tree, routing, fill, the ECO stage on the routed database (two repair rounds, each routed and extracted, and a threshold flavour round) and the GDS |
 | `make views` | the hand-off views: GDS, abstract LEF with the L, netlist and power-aware netlist, SDC of each mode, SPEF at the slow and fast corners and Liberty at SS, TT and FF, each read back by its consumer (doc/integration.rst, section 6) |
