@@ -106,7 +106,7 @@ Open items and weaknesses:
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds this section. Its `make signoff` is run
+Release 1.3 is the commit that adds the release check below. Its `make signoff` is run
 R7 (runs/runs.rst, sections 18 and 19, with the figures in
 [runs/signoff.csv](runs/signoff.csv) and the reports in `runs/r7/`); its
 verdict is SIGNOFF PASS for the ECO and for release 1.2's rebuilt database.
