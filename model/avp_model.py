@@ -69,6 +69,7 @@ REG_MATCH_READ_CTRL   = 0x050
 CONTROL_SCAN_ENABLE   = 0x1
 CONTROL_CLEAR         = 0x2
 CONTROL_COUNTER_CLEAR = 0x4
+CONTROL_UNMATCHED_DROP = 0x8
 
 COUNTER_NAMES = (
     "messages",
@@ -709,6 +710,7 @@ class Record:
     value: int
     order_free: bool
     phase: int
+    message: int = None
 
     def encode(self):
         return (int(self.order_free) << 256) | self.value
@@ -729,6 +731,7 @@ class SliceModel:
         self.table = TransactionTable()
         self.schedule = schedule or EagerScan()
         self.scan_enable = True
+        self.unmatched_drop = False
         self.staged_code = 0
         self.staged_vendor = 0
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
@@ -756,20 +759,36 @@ class SliceModel:
             self.table.timeout = min(data, TIMEOUT_MAXIMUM)
         elif address == REG_CONTROL:
             self.scan_enable = bool(data & CONTROL_SCAN_ENABLE)
+            self.unmatched_drop = bool(data & CONTROL_UNMATCHED_DROP)
             if data & CONTROL_CLEAR:
                 self.table.clear()
             if data & CONTROL_COUNTER_CLEAR:
                 self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+
+    def register_read(self, address):
+        """CONTROL and the counters; CLEAR and COUNTER_CLEAR read 0."""
+        if address == REG_CONTROL:
+            return int(self.scan_enable) | (CONTROL_UNMATCHED_DROP if self.unmatched_drop else 0)
+        for name, counter_address in COUNTER_ADDRESSES.items():
+            if address == counter_address:
+                return self.counters[name]
+        raise ValueError(f"register {address:#05x} is not modelled for reads")
 
     # events
 
     def count(self, name):
         self.counters[name] = (self.counters[name] + 1) & 0xFFFFFFFF
 
-    def emit(self, value):
+    def emit(self, value, message=None):
         status = record_status(value)
+
+        # A dropped miss still counts in UNMATCHED, but makes no record
+        if status == STATUS_UNMATCHED and self.unmatched_drop:
+            self.count("unmatched")
+            return None
+
         order_free = status == STATUS_TIMEOUT and self.scan_enable
-        self.records.append(Record(value, order_free, self.phase))
+        self.records.append(Record(value, order_free, self.phase, message))
         self.count("records")
         if status == STATUS_PAIRED:
             self.count("paired")
@@ -835,16 +854,20 @@ class SliceModel:
             self.count("answers")
             record = self.table.answer(decoded.key, decoded.summary, self.timestamp)
         if record is not None:
-            result.record = self.emit(record)
+            result.record = self.emit(record, len(self.messages) - 1)
         return result
 
-    def run(self, beats, phases):
+    def run(self, beats, phases, writes=None):
+        """writes maps a phase number to the register writes made at the break into it."""
+        writes = writes or {}
         self.phases = list(phases) or [Phase(0, 0)]
         self.start_phase(0)
         pending = []
         for beat in beats:
             if beat.phase_break and not pending:
                 self.end_phase()
+                for address, data in writes.get(self.phase + 1, ()):
+                    self.register_write(address, data)
                 self.start_phase(self.phase + 1)
             pending.append(beat)
             if not beat.end:
@@ -875,6 +898,28 @@ def read_hex(path):
     return values
 
 
+# Lines of phase_writes.hex: {phase[15:0], kind[3:0], address[11:0], data[31:0]}
+WRITE_AT_BREAK = 0
+WRITE_TOGGLE   = 1
+
+
+def encode_phase_write(phase, kind, address, data):
+    return ((phase & 0xFFFF) << 48) | ((kind & 0xF) << 44) | ((address & 0xFFF) << 32) | (data & 0xFFFFFFFF)
+
+
+def decode_phase_write(value):
+    return (value >> 48) & 0xFFFF, (value >> 44) & 0xF, (value >> 32) & 0xFFF, value & 0xFFFFFFFF
+
+
+def break_writes(lines):
+    """Writes at phase breaks, by phase; toggle lines change nothing in the model."""
+    writes = {}
+    for phase, kind, address, data in lines:
+        if kind == WRITE_AT_BREAK:
+            writes.setdefault(phase, []).append((address, data))
+    return writes
+
+
 def read_case(directory):
     directory = Path(directory)
     config = [((value >> 32) & 0xFFF, value & 0xFFFFFFFF) for value in read_hex(directory / "config.hex")]
@@ -886,11 +931,18 @@ def read_case(directory):
     return config, beats, phases, records, counters, counts
 
 
-def replay(config, beats, phases, schedule=None, match_entries=MATCH_ENTRIES):
+def read_phase_writes(directory):
+    path = Path(directory) / "phase_writes.hex"
+    if not path.exists():
+        return []
+    return [decode_phase_write(value) for value in read_hex(path)]
+
+
+def replay(config, beats, phases, schedule=None, match_entries=MATCH_ENTRIES, writes=None):
     model = SliceModel(match_entries, schedule)
     for address, data in config:
         model.register_write(address, data)
-    return model.run(beats, phases)
+    return model.run(beats, phases, writes)
 
 
 def outcome(model):
@@ -905,7 +957,7 @@ def outcome(model):
 
 def check_case(directory):
     config, beats, phases, records, counters, counts = read_case(directory)
-    model = replay(config, beats, phases)
+    model = replay(config, beats, phases, writes=break_writes(read_phase_writes(directory)))
     errors = []
     if counts != [len(beats), len(records), len(phases), len(config)]:
         errors.append("counts.hex does not match the files")

@@ -36,6 +36,26 @@ walker/stretch.hex
     repeat and the number of repeats. The repeats follow one another without
     idle cycles, and every repeat has the same lengths and item layout.
 
+ahb/phase_writes.hex
+    Register writes tied to phases, one 64-bit line each: {phase[15:0],
+    kind[3:0], addr[11:0], data[31:0]}. Kind 0 is a write that the bench
+    makes at the break into that phase, once the earlier phases are idle,
+    UNMATCHED reads the model's count and every record has left; the model
+    makes it there too. Kind 1 marks a phase in which the bench writes
+    CONTROL in mid-traffic, alternating between data and data with
+    UNMATCHED_DROP inverted, starting with data. The model keeps the bit at
+    its value from the break, which is 0, and the bench decides which misses
+    were dropped.
+
+ahb/drops.hex
+    One 32-bit line per line of records.hex: 0, or for an UNMATCHED record
+    of a kind 1 phase, 8000_0000 plus the index in beats.hex of its answer's
+    end beat. The bench takes the misses of such a phase in table order: each
+    is kept or dropped by the bit of one CONTROL write, the writes follow one
+    another, and a miss whose end beat was taken after a write ended uses
+    that write or a later one. A later break write clears the counters, so
+    counters.hex does not depend on the division.
+
 match_update/alternatives.hex
     One 260-bit line per line of records.hex, in the same order and format:
     the record that results when its message used the updated contents of
@@ -376,6 +396,7 @@ class Case:
         self.sustained = False
         self.sweep = []
         self.stretch = None
+        self.phase_writes = []
 
     def write(self, address, data):
         self.config.append((address, data & 0xFFFFFFFF))
@@ -404,9 +425,14 @@ class Case:
                     radius([radius_attribute(code, data)])
         self.sweep.extend(entries)
 
-    def phase(self, settle, timestamp):
+    def phase(self, settle, timestamp, writes=()):
         self.phases.append(Phase(settle, timestamp & 0xFFFFFFFF))
         self.break_next = True
+        for address, data in writes:
+            self.phase_writes.append((len(self.phases) - 1, model.WRITE_AT_BREAK, address, data & 0xFFFFFFFF))
+
+    def toggle(self, data):
+        self.phase_writes.append((len(self.phases) - 1, model.WRITE_TOGGLE, REG_CONTROL, data & 0xFFFFFFFF))
 
     def send(self, data, meta, **options):
         message = Outgoing(bytes(data), meta, **options)
@@ -1841,6 +1867,9 @@ def malformed():
 # Run: ahb
 # ---------------------------------------------------------------------------
 
+DROP_TOGGLE_MESSAGES = 1200
+
+
 def ahb():
     base = 0x20000000
     case = Case("ahb", 107, timestamp=base)
@@ -1871,6 +1900,62 @@ def ahb():
         transaction = network.transaction()
         send_request(case, transaction)
         send_answer(case, transaction)
+
+    # UNMATCHED_DROP set at breaks, toggled in mid-traffic and written with
+    # CLEAR and COUNTER_CLEAR; each phase ends with misses
+    stamp = base + (400 << 10)
+    scan = model.CONTROL_SCAN_ENABLE
+    drop = model.CONTROL_UNMATCHED_DROP
+    clear = model.CONTROL_CLEAR
+    counter_clear = model.CONTROL_COUNTER_CLEAR
+    strays = ShortTraffic(case, [rng.randrange(1, 0x8000) for _ in range(4)])
+    pending = []
+
+    def mixed(count, limit):
+        for _ in range(count):
+            roll = rng.random()
+            if roll < 0.5:
+                send_answer(case, strays.transaction())
+            elif pending and (roll < 0.75 or len(pending) >= limit):
+                send_answer(case, pending.pop(rng.randrange(len(pending))))
+            else:
+                transaction = strays.transaction()
+                send_request(case, transaction)
+                pending.append(transaction)
+
+    def misses(count):
+        for _ in range(count):
+            send_answer(case, strays.transaction())
+
+    case.phase(64, stamp, [(REG_CONTROL, scan | drop)])
+    mixed(60, 8)
+    misses(6)
+
+    case.phase(64, stamp, [(REG_CONTROL, scan)])
+    case.toggle(scan | drop)
+    mixed(DROP_TOGGLE_MESSAGES, 16)
+    misses(8)
+
+    # the clear leaves the open requests' answers to miss
+    case.phase(400, stamp, [(REG_CONTROL, scan | clear | counter_clear | drop)])
+    while pending:
+        send_answer(case, pending.pop(0))
+    mixed(60, 8)
+    while pending:
+        send_answer(case, pending.pop(0))
+    misses(6)
+
+    case.phase(64, stamp, [(REG_CONTROL, scan | counter_clear)])
+    mixed(60, 8)
+    while pending:
+        send_answer(case, pending.pop(0))
+    misses(4)
+
+    case.phase(400, stamp, [(REG_CONTROL, scan | clear | drop)])
+    mixed(40, 8)
+    while pending:
+        send_answer(case, pending.pop(0))
+    misses(8)
     return case
 
 
@@ -2130,7 +2215,39 @@ RUNS = (
 # ---------------------------------------------------------------------------
 
 def replay(case, beats, config=None, schedule=None):
-    return model.replay(case.config if config is None else config, beats, case.phases, schedule)
+    return model.replay(case.config if config is None else config, beats, case.phases, schedule,
+                        writes=model.break_writes(case.phase_writes))
+
+
+def toggle_phases(case):
+    return {phase for phase, kind, _, _ in case.phase_writes if kind == model.WRITE_TOGGLE}
+
+
+def check_toggles(case):
+    """A toggle phase starts with the bit at 0, and a later break clears the counters."""
+    control = [data for address, data in case.config if address == REG_CONTROL]
+    for number in sorted(toggle_phases(case)):
+        for phase, kind, address, data in case.phase_writes:
+            if kind == model.WRITE_AT_BREAK and address == REG_CONTROL and phase <= number:
+                control.append(data)
+        if control and control[-1] & model.CONTROL_UNMATCHED_DROP:
+            raise AssertionError(f"{case.name}: phase {number} toggles UNMATCHED_DROP from 1")
+        if not any(kind == model.WRITE_AT_BREAK and address == REG_CONTROL and phase > number
+                   and data & model.CONTROL_COUNTER_CLEAR for phase, kind, address, data in case.phase_writes):
+            raise AssertionError(f"{case.name}: no counter clear follows the toggles of phase {number}")
+
+
+def drop_lines(case, beats, reference):
+    ends = [index for index, beat in enumerate(beats) if beat.end]
+    toggled = toggle_phases(case)
+    lines = []
+    for record in reference.records:
+        line = 0
+        if (record.phase in toggled and record.message is not None
+                and model.record_status(record.value) == model.STATUS_UNMATCHED):
+            line = 0x80000000 | ends[record.message]
+        lines.append(line)
+    return lines
 
 
 def schedule_free(case, beats, reference):
@@ -2282,7 +2399,7 @@ def expired_at_phase_starts(case, beats):
         original(number)
 
     traced.start_phase = start
-    traced.run(beats, case.phases)
+    traced.run(beats, case.phases, model.break_writes(case.phase_writes))
     return counts
 
 
@@ -2342,6 +2459,13 @@ def write_case(case, directory):
 
     if case.stretch is not None:
         write_file(directory / "stretch.hex", case.stretch.encode(), 8)
+
+    if case.phase_writes:
+        check_toggles(case)
+        write_file(directory / "phase_writes.hex", [model.encode_phase_write(*line) for line in case.phase_writes],
+                   16)
+        if toggle_phases(case):
+            write_file(directory / "drops.hex", drop_lines(case, beats, reference), 8)
 
     cycles, backlog = estimate(case, beats, reference)
     return {

@@ -353,6 +353,71 @@ def test_slice_counts_and_records():
                                "unmatched": 1, "evicted": 0, "timeouts": 0, "records": 2}
 
 
+def drop_traffic():
+    """A request and its answer, then an answer that misses, on one RADIUS connection."""
+    request = model.radius_message(4, 7, [])
+    answer = model.radius_message(5, 7, [])
+    stray = model.radius_message(5, 8, [])
+    return beats_of(request, 0x10001) + beats_of(answer, 0x18001) + beats_of(stray, 0x18001)
+
+
+def test_control_reads_back_unmatched_drop():
+    slice_model = model.SliceModel()
+    assert slice_model.register_read(model.REG_CONTROL) == 0x1
+    assert not slice_model.unmatched_drop
+    for written, stored in ((0xF, 0x9), (0x8, 0x8), (0xFFFFFFF6, 0x0), (0x9, 0x9), (0x5, 0x1)):
+        slice_model.register_write(model.REG_CONTROL, written)
+        assert slice_model.register_read(model.REG_CONTROL) == stored
+
+
+def test_unmatched_drop_counts_the_miss_without_a_record():
+    kept = model.replay([], drop_traffic(), [model.Phase(0, 0x1000)])
+    assert [model.record_status(record.value) for record in kept.records] == [STATUS_PAIRED, STATUS_UNMATCHED]
+
+    dropped = model.replay([(model.REG_CONTROL, 0x9)], drop_traffic(), [model.Phase(0, 0x1000)])
+    assert [model.record_status(record.value) for record in dropped.records] == [STATUS_PAIRED]
+    assert dropped.counters["unmatched"] == 1
+    assert dropped.counters["paired"] == 1
+    assert dropped.counters["records"] == 1
+    assert dropped.messages[2].record is None
+
+
+def test_unmatched_drop_keeps_other_records():
+    table_model = model.SliceModel()
+    table_model.register_write(model.REG_CONTROL, 0x9)
+    table_model.register_write(model.REG_TIMEOUT, 4)
+    keys = [(5 << 33) | (index << 8) | index for index in range(6)]
+    for key in keys[:5]:
+        record = table_model.table.request(key, 0, 0)
+        if record is not None:
+            table_model.emit(record)
+    table_model.timestamp = 8 << 10
+    table_model.sweep()
+    statuses = [model.record_status(record.value) for record in table_model.records]
+    assert statuses == [STATUS_EVICTED, STATUS_TIMEOUT, STATUS_TIMEOUT, STATUS_TIMEOUT, STATUS_TIMEOUT]
+    table_model.emit(table_model.table.answer(keys[5], 0, 8 << 10))
+    assert len(table_model.records) == 5
+    assert table_model.counters["unmatched"] == 1
+    assert table_model.counters["records"] == 5
+
+
+def test_unmatched_drop_written_at_a_phase_break():
+    beats = drop_traffic()
+    later = drop_traffic()
+    later[0].phase_break = True
+    phases = [model.Phase(0, 0x1000), model.Phase(64, 0x1000)]
+    writes = {1: [(model.REG_CONTROL, model.CONTROL_SCAN_ENABLE | model.CONTROL_COUNTER_CLEAR
+                   | model.CONTROL_UNMATCHED_DROP)]}
+    result = model.replay([], beats + later, phases, writes=writes)
+    assert [(record.phase, model.record_status(record.value)) for record in result.records] == [
+        (0, STATUS_PAIRED), (0, STATUS_UNMATCHED), (1, STATUS_PAIRED)]
+    assert result.phase_counters[1]["unmatched"] == 1
+    assert result.phase_counters[1]["records"] == 1
+    assert result.counters == {"messages": 3, "malformed": 0, "requests": 1, "answers": 2, "paired": 1,
+                               "unmatched": 1, "evicted": 0, "timeouts": 0, "records": 1}
+    assert result.unmatched_drop
+
+
 def test_timeout_clamp():
     slice_model = model.SliceModel()
     slice_model.register_write(model.REG_TIMEOUT, 30001)

@@ -21,6 +21,7 @@ module avp_reg_core
 
   // configuration
   output logic                      cfg_scan_enable,
+  output logic                      cfg_unmatched_drop,
   output logic [14:0]               cfg_timeout,
   output logic                      cfg_clear,
 
@@ -106,13 +107,15 @@ module avp_reg_core
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_scan_enable <= 1'b1;
-      cfg_clear       <= 1'b0;
+      cfg_scan_enable    <= 1'b1;
+      cfg_unmatched_drop <= 1'b0;
+      cfg_clear          <= 1'b0;
       counter_clear   <= 1'b0;
     end
     else begin
       if (write_action && (cross_index == ADDR_CONTROL[7:2])) begin
-        cfg_scan_enable <= cross_wdata[0];
+        cfg_scan_enable    <= cross_wdata[0];
+        cfg_unmatched_drop <= cross_wdata[3];
       end
       cfg_clear     <= write_action && (cross_index == ADDR_CONTROL[7:2]) && cross_wdata[1];
       counter_clear <= write_action && (cross_index == ADDR_CONTROL[7:2]) && cross_wdata[2];
@@ -227,7 +230,7 @@ module avp_reg_core
   always_comb begin
     read_value = 32'd0;
     case (cross_index)
-      ADDR_CONTROL[7:2]:           read_value = {31'd0, cfg_scan_enable};
+      ADDR_CONTROL[7:2]:           read_value = {28'd0, cfg_unmatched_drop, 2'd0, cfg_scan_enable};
       ADDR_STATUS[7:2]:            read_value = {16'd0, ing_level, 7'd0, clear_busy};
       ADDR_TIMEOUT[7:2]:           read_value = {17'd0, cfg_timeout};
       ADDR_INT_STATUS[7:2]:        read_value = {28'd0, int_status};

@@ -17,6 +17,7 @@ module avp_txt (
   input  logic [31:0]  timestamp,
   input  logic [7:0]   ing_level,
   input  logic         cfg_scan_enable,
+  input  logic         cfg_unmatched_drop,
   input  logic [14:0]  cfg_timeout,
   input  logic         cfg_clear,
 
@@ -516,7 +517,8 @@ module avp_txt (
       update_key_write    <= select_key_write;
       update_record_read  <= select_record_read;
       update_record_write <= select_record_write;
-      update_record       <= select_record;
+      update_record       <= select_record
+                             && !(cfg_unmatched_drop && (select_status == STATUS_UNMATCHED));
       update_status       <= select_status;
       for (int way = 0; way < 4; way++) begin
         update_stored[way] <= stored_word[way][62:0];
@@ -538,7 +540,7 @@ module avp_txt (
       ev_request   <= !slot_phase && update_valid && update_insert;
       ev_answer    <= !slot_phase && update_valid && update_answer;
       ev_paired    <= !slot_phase && update_valid && update_record && (update_status == STATUS_PAIRED);
-      ev_unmatched <= !slot_phase && update_valid && update_record && (update_status == STATUS_UNMATCHED);
+      ev_unmatched <= !slot_phase && update_valid && (update_status == STATUS_UNMATCHED);
       ev_evicted   <= !slot_phase && update_valid && update_record
                       && ((update_status == STATUS_EVICTED) || (update_status == STATUS_REPLACED));
       ev_timeout   <= !slot_phase && update_valid && update_record && (update_status == STATUS_TIMEOUT);

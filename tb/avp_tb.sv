@@ -4,11 +4,13 @@
 
 `timescale 1ns/1ps
 
-`include "tb/avp_tb_case.sv"
-`include "tb/avp_tb_ingress_driver.sv"
-`include "tb/avp_tb_record_monitor.sv"
-`include "tb/avp_tb_ahb_master.sv"
-`include "tb/avp_tb_port_checker.sv"
+// The parts are named without their folder, so that a copy of the bench
+// finds its own parts on its include path before those of the project's root.
+`include "avp_tb_case.sv"
+`include "avp_tb_ingress_driver.sv"
+`include "avp_tb_record_monitor.sv"
+`include "avp_tb_ahb_master.sv"
+`include "avp_tb_port_checker.sv"
 
 module avp_tb;
 
@@ -34,11 +36,13 @@ module avp_tb;
   localparam logic [11:0] MALFORMED         = 12'h084;
   localparam logic [11:0] REQUESTS          = 12'h088;
   localparam logic [11:0] ANSWERS           = 12'h08c;
+  localparam logic [11:0] UNMATCHED         = 12'h094;
   localparam logic [11:0] RECORDS           = 12'h0a0;
 
   localparam logic [31:0] ID_VALUE      = 32'h4156_5031;
   localparam logic [31:0] TIMEOUT_RESET = 32'd4096;
   localparam logic [31:0] CLEAR_DONE    = 32'h8;
+  localparam logic [31:0] CONTROL_READ  = 32'h9;
 
   localparam int CORE_RESET_CYCLES   = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
@@ -53,6 +57,10 @@ module avp_tb;
   localparam int READY_RANDOM  = 1;
   localparam int READY_STRETCH = 2;
   localparam int READY_HELD    = 3;
+  localparam int READY_TRICKLE = 4;
+
+  localparam int DROP_FULL_CYCLES    = 150;
+  localparam int DROP_TRICKLE_WRITES = 12;
 
   localparam string RUN_NAMES [12] = '{"workload", "walker", "table", "collide", "backpressure", "malformed",
                                        "ahb", "match_update", "ageing", "reset_core", "reset_fabric",
@@ -244,6 +252,10 @@ module avp_tb;
   int messages_sent = 0;
   bit traffic_done = 0;
   bit tests_may_start = 0;
+  longint traffic_base = 0;
+  bit break_pending = 0;
+  bit case_traffic_done = 0;
+  bit toggles_done = 1;
   int run_index;
 
   // Fork branches raise a flag when they end, and the parent waits for the
@@ -284,6 +296,17 @@ module avp_tb;
 
   always @(posedge core_clk) begin
     core_cycles <= core_cycles + 1;
+  end
+
+  // cycles that the source has waited behind a blocked record port
+  int blocked_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (u_checker.core_valid === 1'b1 && u_checker.core_ready === 1'b0 && u_checker.core_rec_ready === 1'b0) begin
+      blocked_cycles <= blocked_cycles + 1;
+    end else begin
+      blocked_cycles <= 0;
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -473,13 +496,40 @@ module avp_tb;
       fail($sformatf("%s MESSAGES %0d differs from REQUESTS %0d plus ANSWERS %0d", when, values[0], values[2],
                      values[3]));
     end
-    if (values[8] !== values[4] + values[5] + values[6] + values[7]) begin
-      fail($sformatf("%s RECORDS %0d differs from the sum of the record kinds", when, values[8]));
+    check_record_identity(when, values);
+  endtask
+
+  // RECORDS counts the records taken since the counters were cleared, and
+  // UNMATCHED counts the kept misses among them and the dropped ones.
+  task automatic check_record_identity(string when, logic [31:0] values [9]);
+    logic [31:0] kept;
+    kept = 32'(u_records.unmatched_counted());
+    if (values[8] !== values[4] + kept + values[6] + values[7]) begin
+      fail($sformatf("%s RECORDS %0d differs from PAIRED %0d, EVICTED %0d, TIMEOUTS %0d and %0d UNMATCHED records",
+                     when, values[8], values[4], values[6], values[7], kept));
     end
-    if (values[8] !== 32'(u_records.received_since_clear)) begin
-      fail($sformatf("%s RECORDS reads %0d, %0d records were taken", when, values[8],
-                     u_records.received_since_clear));
+    if (values[5] < kept || (!u_case.has_phase_writes() && values[5] !== kept)) begin
+      fail($sformatf("%s UNMATCHED reads %0d with %0d UNMATCHED records taken", when, values[5], kept));
     end
+    if (values[8] !== 32'(u_records.counted())) begin
+      fail($sformatf("%s RECORDS reads %0d, %0d records were taken", when, values[8], u_records.counted()));
+    end
+  endtask
+
+  // At the end of phase p, every counter against the model since its last
+  // clear; RECORDS only when no mid-traffic write could drop a miss.
+  task automatic check_phase_counters(int p);
+    logic [31:0] values [9];
+    bit exact;
+    read_counters(values);
+    exact = !(u_case.toggle_phase >= u_case.counted_from(p) && u_case.toggle_phase <= p);
+    for (int i = 0; i < 9; i++) begin
+      if ((i < 8 || exact) && values[i] !== u_case.model_counter(p, i)) begin
+        fail($sformatf("phase %0d end: counter %s reads %0d, the model counts %0d", p, COUNTER_NAMES[i], values[i],
+                       u_case.model_counter(p, i)));
+      end
+    end
+    check_record_identity($sformatf("phase %0d end:", p), values);
   endtask
 
   task automatic check_fabric_reset_values(string when);
@@ -604,13 +654,21 @@ module avp_tb;
     int gap;
     completed = 0;
     @(posedge core_clk);
+    traffic_base = u_ingress.accepted - longint'(first);
     for (int i = first; i <= last; i++) begin
       if (u_ingress.abort) begin
         return;
       end
       if (u_case.phase_break(i)) begin
         u_ingress.idle(0);
-        if (u_case.has_phase_records && u_records.checking && phase + 1 < u_case.phase_count) begin
+        if (u_case.has_phase_writes()) begin
+          break_pending = 1;
+          if (phase + 1 < u_case.phase_count) begin
+            finish_phase(int'(u_case.phase_records[phase + 1]));
+            write_at_break(phase + 1);
+          end
+          break_pending = 0;
+        end else if (u_case.has_phase_records && u_records.checking && phase + 1 < u_case.phase_count) begin
           wait_phase_records(int'(u_case.phase_records[phase + 1]));
         end
         wait_dut_idle($sformatf("phase %0d end", phase));
@@ -645,6 +703,140 @@ module avp_tb;
     completed = 1;
   endtask
 
+  // A dropped miss leaves no record to wait for, so the end of a phase waits
+  // for UNMATCHED to reach the model's count, then for the slice to go idle.
+  task automatic wait_unmatched(logic [31:0] count, string when);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    forever begin
+      read_core(UNMATCHED, value);
+      if (value === count || value > count || u_ingress.abort) begin
+        break;
+      end
+      if (++polls > 2000) begin
+        break;
+      end
+      repeat (32) begin
+        @(posedge core_clk);
+      end
+    end
+    if (value !== count) begin
+      fail($sformatf("%s: UNMATCHED reads %0d, the model counts %0d", when, value, count));
+    end
+  endtask
+
+  // Ends the current phase of a case with phase writes: every record below
+  // line count has come, and the misses that did not come were dropped.
+  task automatic finish_phase(int count);
+    int cycles;
+    string when;
+    when = $sformatf("phase %0d end", phase);
+    if (phase == u_case.toggle_phase) begin
+      wait (toggles_done);
+    end
+    wait_unmatched(u_case.model_counter(phase, 5), when);
+    wait_dut_idle(when);
+    cycles = 0;
+    while (!u_records.settled(count) && cycles < 4000) begin
+      repeat (16) begin
+        @(posedge core_clk);
+      end
+      cycles += 16;
+    end
+    if (!u_records.settled(count)) begin
+      u_records.report_missing();
+      fail($sformatf("%s: records of the phase missing", when));
+    end
+    u_records.close_optional(count);
+    if (phase == u_case.toggle_phase) begin
+      $display("toggles: %0d misses kept, %0d dropped", u_records.kept, u_records.dropped);
+      if (u_records.kept == 0 || u_records.dropped == 0) begin
+        fail("toggles: the writes in mid-traffic did not divide the misses");
+      end
+    end
+    check_phase_counters(phase);
+  endtask
+
+  task automatic write_at_break(int p);
+    logic [31:0] data;
+    for (int i = 0; i < u_case.phase_write_count; i++) begin
+      if (u_case.break_write(i, p)) begin
+        data = u_case.phase_writes[i][31:0];
+        write_core(u_case.phase_writes[i][43:32], data);
+        if (u_case.phase_writes[i][43:32] == CONTROL) begin
+          u_ahb.expect_read(CONTROL, data & CONTROL_READ, $sformatf("CONTROL written %h at the break into phase %0d",
+                                                                     data, p));
+          if (data[2]) begin
+            u_records.count_from_here();
+            messages_sent = 0;
+          end
+        end
+      end
+    end
+  endtask
+
+  // In the toggle phase UNMATCHED_DROP changes under traffic: first with the
+  // record port held until the source waits behind a full FIFO, then with
+  // the port trickling so the FIFO stays nearly full, then freely.
+  task automatic toggle_unmatched_drop();
+    logic [31:0] unused;
+    logic [31:0] data;
+    int response;
+    int writes;
+    int stage;
+    int stage_writes;
+    longint stage_start;
+    wait (phase == u_case.toggle_phase || case_traffic_done);
+    if (case_traffic_done) begin
+      toggles_done = 1;
+      return;
+    end
+    data = u_case.toggle_data;
+    u_records.drop_start(!data[3]);
+    u_records.set_mode(READY_HELD, 1'b0);
+    writes = 0;
+    stage = 0;
+    stage_writes = 0;
+    stage_start = core_cycles;
+    while (phase == u_case.toggle_phase && !break_pending && !case_traffic_done && !u_ingress.abort) begin
+      repeat ($urandom_range(24)) begin
+        @(posedge core_clk);
+      end
+      u_ahb.lock();
+      u_records.drop_issue(data[3]);
+      u_ahb.issue(1'b1, CONTROL, 3'd2, data, unused, response);
+      u_ahb.unlock();
+      u_records.drop_ended(u_ingress.accepted - traffic_base);
+      if (response != OKAY) begin
+        fail($sformatf("CONTROL write %h in mid-traffic ended %s", data, u_ahb.response_name(response)));
+      end
+      data[3] = !data[3];
+      writes++;
+      stage_writes++;
+      if (stage == 0 && blocked_cycles >= DROP_FULL_CYCLES) begin
+        $display("%0.3f ns toggles: source blocked behind a full FIFO after %0d writes", $realtime, stage_writes);
+        u_records.set_mode(READY_TRICKLE);
+        stage = 1;
+        stage_writes = 0;
+      end else if (stage == 0 && core_cycles - stage_start > 20000) begin
+        fail("toggles: the record FIFO never filled with the record port held");
+        u_records.set_mode(READY_ALWAYS);
+        stage = 2;
+      end else if (stage == 1 && stage_writes >= DROP_TRICKLE_WRITES) begin
+        u_records.set_mode(READY_ALWAYS);
+        stage = 2;
+        stage_writes = 0;
+      end
+    end
+    u_records.set_mode(READY_ALWAYS);
+    $display("toggles: %0d CONTROL writes in phase %0d, ending at stage %0d", writes, u_case.toggle_phase, stage);
+    if (stage < 2) begin
+      fail($sformatf("toggles: the phase ended at stage %0d of 2", stage));
+    end
+    toggles_done = 1;
+  endtask
+
   // Waits for every expected record, reports what is missing once the slice
   // has gone idle without it, and then watches for extra records.
   task automatic wait_records(string when);
@@ -671,12 +863,32 @@ module avp_tb;
     bit completed;
     u_records.restart();
     messages_sent = 0;
+    case_traffic_done = 0;
+    toggles_done = (u_case.toggle_phase < 0);
     set_phase(0);
     apply_config();
     settle(0);
-    run_traffic(0, u_case.beat_count - 1, style, completed);
+    branch_done[34] = 0;
+    branch_done[35] = 0;
+    fork
+      begin
+        run_traffic(0, u_case.beat_count - 1, style, completed);
+        case_traffic_done = 1;
+        branch_done[34] = 1;
+      end
+      begin
+        if (u_case.toggle_phase >= 0) begin
+          toggle_unmatched_drop();
+        end
+        branch_done[35] = 1;
+      end
+    join_none
+    wait (branch_done[34] && branch_done[35]);
     if (!completed) begin
       fail($sformatf("%s: traffic did not complete", when));
+    end
+    if (u_case.has_phase_writes()) begin
+      finish_phase(u_case.record_count);
     end
     wait_records(when);
     check_counters(when);
@@ -1132,6 +1344,18 @@ module avp_tb;
     u_ahb.expect_read(CONTROL, 32'h0, "CONTROL scan disabled");
     u_ahb.write(CONTROL, 32'h1);
     u_ahb.expect_read(CONTROL, 32'h1, "CONTROL scan enabled");
+
+    // UNMATCHED_DROP reads back, CLEAR and COUNTER_CLEAR read 0
+    begin
+      logic [31:0] written [6];
+      logic [31:0] stored [6];
+      written = '{32'hf, 32'h8, 32'hffff_fff6, 32'hffff_ffff, 32'h9, 32'h1};
+      stored  = '{32'h9, 32'h8, 32'h0,         32'h9,         32'h9, 32'h1};
+      for (int i = 0; i < 6; i++) begin
+        u_ahb.write(CONTROL, written[i]);
+        u_ahb.expect_read(CONTROL, stored[i], $sformatf("CONTROL after writing %h", written[i]));
+      end
+    end
     begin
       // 32,868 and the all-ones word hold a small value in bits [14:0]
       logic [31:0] written [10];
@@ -1246,6 +1470,8 @@ module avp_tb;
     u_ahb.write(INT_STATUS, 32'hf);
 
     // the case's traffic from a clean core, counters against the model
+    u_ahb.write(CONTROL, 32'h9);
+    u_ahb.expect_read(CONTROL, 32'h9, "CONTROL before a core reset");
     core_reset_pulse(CORE_RESET_CYCLES);
     wait_core_ready("after the core reset");
     u_ahb.expect_read(SCRATCH, 32'h0ddb_a11, "SCRATCH across a core reset");
@@ -1258,13 +1484,17 @@ module avp_tb;
       fail($sformatf("STATUS %h with the slice idle", status));
     end
 
-    // event bits follow the counters
+    // event bits follow the events of the whole case
+    if (u_case.has_phase_writes() && u_case.table_cleared()) begin
+      u_ahb.expect_read(INT_STATUS, CLEAR_DONE, "INT_STATUS after clears in the case", CLEAR_DONE);
+      u_ahb.write(INT_STATUS, CLEAR_DONE);
+    end
     begin
       logic [31:0] expected;
       expected = 32'h0;
-      expected[0] = u_case.counters[1] != 0;
-      expected[1] = u_case.counters[7] != 0;
-      expected[2] = u_case.counters[6] != 0;
+      expected[0] = u_case.event_total(1) != 0;
+      expected[1] = u_case.event_total(7) != 0;
+      expected[2] = u_case.event_total(6) != 0;
       u_ahb.expect_read(INT_STATUS, expected, "INT_STATUS after traffic", 32'h7);
       check_irq(expected[2:0] != 3'b000, "after traffic");
       for (int bit_index = 0; bit_index < 3; bit_index++) begin
@@ -1275,7 +1505,7 @@ module avp_tb;
                             32'h7);
         end
       end
-      if (u_case.counters[1] == 0 || u_case.counters[7] == 0 || u_case.counters[6] == 0) begin
+      if (u_case.event_total(1) == 0 || u_case.event_total(7) == 0 || u_case.event_total(6) == 0) begin
         note("the ahb case does not raise every event bit");
       end
       check_irq(1'b0, "after clearing every bit");
@@ -2268,7 +2498,7 @@ module avp_tb;
       finish_run();
     end else begin
       u_records.load({case_directory, "/records.hex"}, {case_directory, "/alternatives.hex"},
-                     u_case.record_count);
+                     u_case.record_count, {case_directory, "/drops.hex"});
       $display("run %s, seed %0d", test_name, seed);
       run_index = -1;
       foreach (RUN_NAMES[i]) begin

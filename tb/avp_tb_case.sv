@@ -16,6 +16,7 @@ module avp_tb_case;
   localparam logic [11:0] ADDR_MATCH_CODE   = 12'h010;
   localparam logic [11:0] ADDR_MATCH_VENDOR = 12'h014;
   localparam logic [11:0] ADDR_MATCH_WRITE  = 12'h040;
+  localparam logic [11:0] ADDR_CONTROL      = 12'h020;
 
   logic [31:0]  counts   [0:3];
   logic [175:0] beats    [0:MAX_BEATS-1];
@@ -24,6 +25,8 @@ module avp_tb_case;
   logic [31:0]  counters [0:8];
   logic [31:0]  phase_records [0:MAX_PHASES-1];
   logic [43:0]  updates [0:MAX_CONFIG-1];
+  logic [63:0]  phase_writes [0:MAX_CONFIG-1];
+  logic [31:0]  phase_counters [0:9*MAX_PHASES-1];
 
   // header-bound stretch of the walker case, from stretch.hex
   localparam int MAX_REPEATS = 256;
@@ -41,6 +44,10 @@ module avp_tb_case;
   int config_count;
   int update_count;
   bit has_phase_records;
+  bit has_phase_counters;
+  int phase_write_count;
+  int toggle_phase;
+  logic [31:0] toggle_data;
   int errors = 0;
   bit loaded;
 
@@ -134,6 +141,30 @@ module avp_tb_case;
       end
     end
 
+    has_phase_counters = file_exists({directory, "/phase_counters.hex"});
+    if (has_phase_counters) begin
+      $readmemh({directory, "/phase_counters.hex"}, phase_counters, 0, 9 * phase_count - 1);
+    end
+    phase_write_count = 0;
+    toggle_phase = -1;
+    if (file_exists({directory, "/phase_writes.hex"})) begin
+      for (int i = 0; i < MAX_CONFIG; i++) begin
+        phase_writes[i] = '1;
+      end
+      $readmemh({directory, "/phase_writes.hex"}, phase_writes);
+      while (phase_write_count < MAX_CONFIG && phase_writes[phase_write_count] != '1) begin
+        if (phase_writes[phase_write_count][47:44] == 4'd1) begin
+          toggle_phase = int'(phase_writes[phase_write_count][63:48]);
+          toggle_data = phase_writes[phase_write_count][31:0];
+        end
+        phase_write_count++;
+      end
+      if (!has_phase_counters || toggle_phase >= phase_count) begin
+        fail("phase writes need phase_counters.hex and a toggle phase inside the case");
+        return;
+      end
+    end
+
     has_stretch = file_exists({directory, "/stretch.hex"});
     if (has_stretch) begin
       $readmemh({directory, "/stretch.hex"}, stretch, 0, 3);
@@ -209,6 +240,69 @@ module avp_tb_case;
         entry_touched[int'(updates[i][21:16])] = 1;
       end
     end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Phase writes and counters
+  // -------------------------------------------------------------------------
+
+  function automatic bit has_phase_writes();
+    return phase_write_count > 0;
+  endfunction
+
+  function automatic bit break_write(int i, int p);
+    return phase_writes[i][63:48] == 16'(p) && phase_writes[i][47:44] == 4'd0;
+  endfunction
+
+  function automatic bit counters_cleared_at(int p);
+    for (int i = 0; i < phase_write_count; i++) begin
+      if (break_write(i, p) && phase_writes[i][43:32] == ADDR_CONTROL && phase_writes[i][2]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit table_cleared();
+    for (int i = 0; i < phase_write_count; i++) begin
+      if (phase_writes[i][47:44] == 4'd0 && phase_writes[i][43:32] == ADDR_CONTROL && phase_writes[i][1]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // First phase whose counts the counters hold at the end of phase p
+  function automatic int counted_from(int p);
+    for (int q = p; q > 0; q--) begin
+      if (counters_cleared_at(q)) begin
+        return q;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Counter i of the model at the end of phase p
+  function automatic logic [31:0] model_counter(int p, int i);
+    logic [31:0] total;
+    total = 0;
+    for (int q = counted_from(p); q <= p; q++) begin
+      total += phase_counters[9 * q + i];
+    end
+    return total;
+  endfunction
+
+  // Events of the whole case, counter clears ignored
+  function automatic logic [31:0] event_total(int i);
+    logic [31:0] total;
+    if (!has_phase_counters) begin
+      return counters[i];
+    end
+    total = 0;
+    for (int q = 0; q < phase_count; q++) begin
+      total += phase_counters[9 * q + i];
+    end
+    return total;
   endfunction
 
   function automatic bit entry_touched_by_update(int index);

@@ -16,6 +16,9 @@ module avp_tb_record_monitor (
   localparam int READY_RANDOM  = 1;
   localparam int READY_STRETCH = 2;
   localparam int READY_HELD    = 3;
+  localparam int READY_TRICKLE = 4;
+
+  localparam logic [2:0] STATUS_UNMATCHED = 3'd5;
 
   // -------------------------------------------------------------------------
   // Expected records
@@ -33,6 +36,17 @@ module avp_tb_record_monitor (
   int free_total = 0;
   int free_matched = 0;
 
+  // Misses that a mid-traffic UNMATCHED_DROP write may drop: the end beat of
+  // each one's answer, and the bit after each write with the beat count
+  // taken when that write ended (-1 while it runs)
+  logic [31:0] drop_line [0:MAX_RECORDS-1];
+  bit has_drops;
+  bit drop_value [$];
+  longint drop_end [$];
+  int drop_position = 0;
+  int dropped = 0;
+  int kept = 0;
+
   // -------------------------------------------------------------------------
   // State
   // -------------------------------------------------------------------------
@@ -44,6 +58,9 @@ module avp_tb_record_monitor (
   logic [255:0] captured [$];
   int received = 0;
   int received_since_clear = 0;
+  int unmatched_received = 0;
+  int counted_base = 0;
+  int unmatched_base = 0;
   longint cycle = 0;
   longint last_record_cycle = 0;
   int ready_mode = READY_HELD;
@@ -64,7 +81,7 @@ module avp_tb_record_monitor (
     end
   endtask
 
-  task automatic load(string path, string alternatives_path, int count);
+  task automatic load(string path, string alternatives_path, int count, string drops_path = "");
     int handle;
     expected_count = 0;
     if (count > MAX_RECORDS) begin
@@ -84,9 +101,24 @@ module avp_tb_record_monitor (
         $readmemh(alternatives_path, alternative, 0, count - 1);
       end
     end
+    has_drops = 0;
+    if (drops_path != "") begin
+      handle = $fopen(drops_path, "r");
+      has_drops = (handle != 0);
+      if (has_drops) begin
+        $fclose(handle);
+        if (count > 0) begin
+          $readmemh(drops_path, drop_line, 0, count - 1);
+        end
+      end
+    end
     expected_count = count;
     restart();
   endtask
+
+  function automatic bit optional(int index);
+    return has_drops && drop_line[index][31];
+  endfunction
 
   function automatic bit fits(int index, logic [255:0] record);
     return expected[index][255:0] == record || (has_alternatives && alternative[index][255:0] == record);
@@ -102,6 +134,14 @@ module avp_tb_record_monitor (
     ordered_next = 0;
     skipped = 0;
     received_since_clear = 0;
+    unmatched_received = 0;
+    counted_base = 0;
+    unmatched_base = 0;
+    drop_value.delete();
+    drop_end.delete();
+    drop_position = 0;
+    dropped = 0;
+    kept = 0;
     for (int i = 0; i < expected_count; i++) begin
       free_closed[i] = 0;
       if (expected[i][259:256] == 4'd0) begin
@@ -131,6 +171,97 @@ module avp_tb_record_monitor (
       end
     end
     return 0;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Misses under mid-traffic UNMATCHED_DROP writes
+  // -------------------------------------------------------------------------
+
+  task automatic drop_start(bit value);
+    drop_value.delete();
+    drop_end.delete();
+    drop_value.push_back(value);
+    drop_end.push_back(0);
+    drop_position = 0;
+  endtask
+
+  task automatic drop_issue(bit value);
+    drop_value.push_back(value);
+    drop_end.push_back(-1);
+  endtask
+
+  task automatic drop_ended(longint beats_taken);
+    drop_end[drop_end.size() - 1] = beats_taken;
+  endtask
+
+  // Gives the miss of line index the first write at or after the current one
+  // whose bit matches, and no earlier one than the last write that ended
+  // before its answer's end beat was taken.
+  task automatic resolve(int index, bit was_kept);
+    int beat;
+    int first;
+    int found;
+    beat = int'(drop_line[index][30:0]);
+    first = drop_position;
+    for (int j = 1; j < drop_end.size(); j++) begin
+      if (drop_end[j] >= 0 && drop_end[j] <= longint'(beat) && j > first) begin
+        first = j;
+      end
+    end
+    found = -1;
+    for (int j = first; j < drop_value.size() && found < 0; j++) begin
+      if (drop_value[j] == !was_kept) begin
+        found = j;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("miss %0d with end beat %0d %s, but no write from %0d of %0d leaves UNMATCHED_DROP at %0d: %s",
+                     index, beat, was_kept ? "kept" : "dropped", first, drop_value.size() - 1, !was_kept,
+                     describe(expected[index][255:0])));
+      return;
+    end
+    drop_position = found;
+    if (was_kept) begin
+      kept++;
+    end else begin
+      dropped++;
+    end
+  endtask
+
+  // Every line below count that must come has come.
+  function automatic bit settled(int count);
+    for (int q = ordered_next; q < ordered.size() && ordered[q] < count; q++) begin
+      if (!optional(ordered[q])) begin
+        return 0;
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      if (expected[i][259:256] != 4'd0 && !free_closed[i]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Misses below count that have not come were dropped.
+  task automatic close_optional(int count);
+    while (ordered_next < ordered.size() && ordered[ordered_next] < count && optional(ordered[ordered_next])) begin
+      resolve(ordered[ordered_next], 0);
+      ordered_next++;
+    end
+  endtask
+
+  task automatic count_from_here();
+    counted_base = received_since_clear;
+    unmatched_base = unmatched_received;
+  endtask
+
+  function automatic int counted();
+    return received_since_clear - counted_base;
+  endfunction
+
+  function automatic int unmatched_counted();
+    return unmatched_received - unmatched_base;
   endfunction
 
   function automatic bit complete();
@@ -168,8 +299,12 @@ module avp_tb_record_monitor (
   // -------------------------------------------------------------------------
 
   task automatic take(logic [255:0] record);
+    int next;
     received++;
     received_since_clear++;
+    if (record[130:128] == STATUS_UNMATCHED) begin
+      unmatched_received++;
+    end
     last_record_cycle = cycle;
     if (forbid) begin
       fail($sformatf("record while none may leave: %s", describe(record)));
@@ -183,7 +318,25 @@ module avp_tb_record_monitor (
     if (!checking) begin
       return;
     end
+
+    // misses passed over were dropped
+    if (has_drops) begin
+      next = ordered_next;
+      while (next < ordered.size() && optional(ordered[next]) && !fits(ordered[next], record)) begin
+        next++;
+      end
+      if (next > ordered_next && next < ordered.size() && fits(ordered[next], record)) begin
+        while (ordered_next < next) begin
+          resolve(ordered[ordered_next], 0);
+          ordered_next++;
+        end
+      end
+    end
+
     if (ordered_next < ordered.size() && fits(ordered[ordered_next], record)) begin
+      if (optional(ordered[ordered_next])) begin
+        resolve(ordered[ordered_next], 1);
+      end
       ordered_next++;
       return;
     end
@@ -279,6 +432,10 @@ module avp_tb_record_monitor (
         end
         stretch_left--;
         rec_ready <= stretch_low ? 1'b0 : ($urandom_range(99) < 90);
+      end
+      READY_TRICKLE: begin
+        // slower than the table makes records, so the FIFO stays full
+        rec_ready <= ($urandom_range(99) < 20);
       end
       default: begin
         rec_ready <= ready_level;
