@@ -901,6 +901,7 @@ def read_hex(path):
 # Lines of phase_writes.hex: {phase[15:0], kind[3:0], address[11:0], data[31:0]}
 WRITE_AT_BREAK = 0
 WRITE_TOGGLE   = 1
+WRITE_HELD     = 2
 
 
 def encode_phase_write(phase, kind, address, data):
@@ -912,10 +913,14 @@ def decode_phase_write(value):
 
 
 def break_writes(lines):
-    """Writes at phase breaks, by phase; toggle lines change nothing in the model."""
+    """Writes at phase breaks, by phase; toggle lines change nothing in the model.
+
+    A held write lands at the break too, because the table has run every
+    operation of the phase before it and starts none until the write.
+    """
     writes = {}
     for phase, kind, address, data in lines:
-        if kind == WRITE_AT_BREAK:
+        if kind in (WRITE_AT_BREAK, WRITE_HELD):
             writes.setdefault(phase, []).append((address, data))
     return writes
 

@@ -418,6 +418,16 @@ def test_unmatched_drop_written_at_a_phase_break():
     assert result.unmatched_drop
 
 
+def test_held_write_lands_at_the_break():
+    lines = [(1, model.WRITE_AT_BREAK, model.REG_CONTROL, 0x1),
+             (2, model.WRITE_HELD, model.REG_CONTROL, 0xD),
+             (2, model.WRITE_TOGGLE, model.REG_CONTROL, 0x9)]
+    assert model.break_writes(lines) == {1: [(model.REG_CONTROL, 0x1)], 2: [(model.REG_CONTROL, 0xD)]}
+    value = model.encode_phase_write(2, model.WRITE_HELD, model.REG_CONTROL, 0xD)
+    assert f"{value:016X}" == "000220200000000D"
+    assert model.decode_phase_write(value) == lines[1]
+
+
 def test_timeout_clamp():
     slice_model = model.SliceModel()
     slice_model.register_write(model.REG_TIMEOUT, 30001)

@@ -256,6 +256,9 @@ module avp_tb;
   bit break_pending = 0;
   bit case_traffic_done = 0;
   bit toggles_done = 1;
+  bit held_done = 1;
+  bit held_blocked = 0;
+  int records_held = 0;
   int run_index;
 
   // Fork branches raise a flag when they end, and the parent waits for the
@@ -500,13 +503,15 @@ module avp_tb;
   endtask
 
   // RECORDS counts the records taken since the counters were cleared, and
-  // UNMATCHED counts the kept misses among them and the dropped ones.
+  // UNMATCHED counts the kept misses among them and the dropped ones. After
+  // a clear on a full FIFO, RECORDS also counts the records held at the clear.
   task automatic check_record_identity(string when, logic [31:0] values [9]);
     logic [31:0] kept;
     kept = 32'(u_records.unmatched_counted());
-    if (values[8] !== values[4] + kept + values[6] + values[7]) begin
-      fail($sformatf("%s RECORDS %0d differs from PAIRED %0d, EVICTED %0d, TIMEOUTS %0d and %0d UNMATCHED records",
-                     when, values[8], values[4], values[6], values[7], kept));
+    if (values[8] !== values[4] + kept + values[6] + values[7] + 32'(records_held)) begin
+      fail($sformatf("%s RECORDS %0d differs from PAIRED %0d, EVICTED %0d, TIMEOUTS %0d and %0d UNMATCHED records%s",
+                     when, values[8], values[4], values[6], values[7], kept,
+                     (records_held != 0) ? $sformatf(", with %0d held at the clear", records_held) : ""));
     end
     if (values[5] < kept || (!u_case.has_phase_writes() && values[5] !== kept)) begin
       fail($sformatf("%s UNMATCHED reads %0d with %0d UNMATCHED records taken", when, values[5], kept));
@@ -524,9 +529,10 @@ module avp_tb;
     read_counters(values);
     exact = !(u_case.toggle_phase >= u_case.counted_from(p) && u_case.toggle_phase <= p);
     for (int i = 0; i < 9; i++) begin
-      if ((i < 8 || exact) && values[i] !== u_case.model_counter(p, i)) begin
-        fail($sformatf("phase %0d end: counter %s reads %0d, the model counts %0d", p, COUNTER_NAMES[i], values[i],
-                       u_case.model_counter(p, i)));
+      if ((i < 8 || exact) && values[i] !== u_case.model_counter(p, i) + ((i == 8) ? 32'(records_held) : 32'h0)) begin
+        fail($sformatf("phase %0d end: counter %s reads %0d, the model counts %0d%s", p, COUNTER_NAMES[i], values[i],
+                       u_case.model_counter(p, i),
+                       (i == 8 && records_held != 0) ? $sformatf(" and %0d held at the clear", records_held) : ""));
       end
     end
     check_record_identity($sformatf("phase %0d end:", p), values);
@@ -664,14 +670,23 @@ module avp_tb;
         if (u_case.has_phase_writes()) begin
           break_pending = 1;
           if (phase + 1 < u_case.phase_count) begin
-            finish_phase(int'(u_case.phase_records[phase + 1]));
-            write_at_break(phase + 1);
+            if (phase + 1 == u_case.held_phase) begin
+              held_break(phase + 1);
+            end else begin
+              finish_phase(int'(u_case.phase_records[phase + 1]));
+              write_at_break(phase + 1);
+            end
           end
           break_pending = 0;
         end else if (u_case.has_phase_records && u_records.checking && phase + 1 < u_case.phase_count) begin
           wait_phase_records(int'(u_case.phase_records[phase + 1]));
         end
-        wait_dut_idle($sformatf("phase %0d end", phase));
+        if (phase + 1 != u_case.held_phase) begin
+          wait_dut_idle($sformatf("phase %0d end", phase));
+        end
+        if (phase + 2 == u_case.held_phase) begin
+          u_records.set_mode(READY_HELD, 1'b0);
+        end
         if (phase + 1 >= u_case.phase_count) begin
           fail($sformatf("beat %0d breaks to phase %0d, the case has %0d phases", i, phase + 1,
                          u_case.phase_count));
@@ -735,6 +750,12 @@ module avp_tb;
     if (phase == u_case.toggle_phase) begin
       wait (toggles_done);
     end
+    if (phase == u_case.held_phase) begin
+      wait (held_done);
+      if (!held_blocked) begin
+        fail($sformatf("%s: the source never waited behind the full FIFO after the held write", when));
+      end
+    end
     wait_unmatched(u_case.model_counter(phase, 5), when);
     wait_dut_idle(when);
     cycles = 0;
@@ -769,11 +790,100 @@ module avp_tb;
                                                                      data, p));
           if (data[2]) begin
             u_records.count_from_here();
+            records_held = 0;
             messages_sent = 0;
           end
         end
       end
     end
+  endtask
+
+  // The record port has been held at 0 since the break into phase p - 1,
+  // whose last answer made the record that filled the FIFO and the output
+  // buffer. The table then starts nothing, and the write lands on that
+  // state (review case E-5). The port stays held into phase p until the
+  // source waits behind the full FIFO, so the first operations after the
+  // write start as room returns.
+  task automatic held_break(int p);
+    logic [31:0] values [9];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] operations;
+    int first;
+    int held;
+    int polls;
+    string when;
+    when = $sformatf("held write at the break into phase %0d", p);
+    first = int'(u_case.phase_records[p - 1]);
+    held = int'(u_case.phase_records[p]) - first;
+    operations = u_case.model_counter(p - 1, 2) + u_case.model_counter(p - 1, 3);
+
+    // every operation of the held phase has run
+    polls = 0;
+    do begin
+      repeat (32) begin
+        @(posedge core_clk);
+      end
+      read_counters(values);
+      polls++;
+    end while ((values[2] + values[3] !== operations || values[0] + values[1] !== 32'(messages_sent)) && polls < 100
+               && !u_ingress.abort);
+    repeat (64) begin
+      @(posedge core_clk);
+    end
+    read_counters(values);
+    if (u_records.next_line() != first || !u_records.settled(first) || u_checker.core_rec_valid !== 1'b1) begin
+      fail($sformatf("%s: next record line %0d, the held phase starts at %0d, rec_valid %b", when,
+                     u_records.next_line(), first, u_checker.core_rec_valid));
+    end
+    for (int i = 0; i < 9; i++) begin
+      expected = u_case.model_counter(p - 1, i) + ((i == 8) ? 32'(records_held - held) : 32'h0);
+      if (values[i] !== expected) begin
+        fail($sformatf("%s: before the write, counter %s reads %0d, expected %0d", when, COUNTER_NAMES[i], values[i],
+                       expected));
+      end
+    end
+
+    for (int i = 0; i < u_case.phase_write_count; i++) begin
+      if (u_case.held_write(i, p)) begin
+        data = u_case.phase_writes[i][31:0];
+        write_core(u_case.phase_writes[i][43:32], data);
+        if (u_case.phase_writes[i][43:32] == CONTROL) begin
+          u_ahb.expect_read(CONTROL, data & CONTROL_READ, $sformatf("%s: CONTROL written %h", when, data));
+          if (data[2]) begin
+            read_counters(values);
+            for (int j = 0; j < 9; j++) begin
+              if (values[j] !== 32'h0) begin
+                fail($sformatf("%s: counter %s reads %0d after COUNTER_CLEAR", when, COUNTER_NAMES[j], values[j]));
+              end
+            end
+            u_records.count_from_here(u_records.status_lines(first, first + held, 3'd5));
+            records_held = held;
+            messages_sent = 0;
+          end
+        end
+      end
+    end
+    $display("%0.3f ns %s: %0d records held, %0d of them UNMATCHED", $realtime, when, held,
+             u_records.status_lines(first, first + held, 3'd5));
+
+    held_done = 0;
+    held_blocked = 0;
+    fork
+      begin
+        wait (phase == u_case.held_phase || case_traffic_done);
+        while (phase == u_case.held_phase && blocked_cycles < DROP_FULL_CYCLES && !break_pending && !case_traffic_done
+               && !u_ingress.abort) begin
+          @(posedge core_clk);
+        end
+        held_blocked = (blocked_cycles >= DROP_FULL_CYCLES);
+        if (held_blocked) begin
+          $display("%0.3f ns held write: source blocked behind the full FIFO, record port released", $realtime);
+        end
+        u_records.set_mode(READY_ALWAYS);
+        held_done = 1;
+      end
+    join_none
   endtask
 
   // In the toggle phase UNMATCHED_DROP changes under traffic: first with the
@@ -865,6 +975,8 @@ module avp_tb;
     messages_sent = 0;
     case_traffic_done = 0;
     toggles_done = (u_case.toggle_phase < 0);
+    held_done = 1;
+    records_held = 0;
     set_phase(0);
     apply_config();
     settle(0);

@@ -47,6 +47,7 @@ module avp_tb_case;
   bit has_phase_counters;
   int phase_write_count;
   int toggle_phase;
+  int held_phase;
   logic [31:0] toggle_data;
   int errors = 0;
   bit loaded;
@@ -147,6 +148,7 @@ module avp_tb_case;
     end
     phase_write_count = 0;
     toggle_phase = -1;
+    held_phase = -1;
     if (file_exists({directory, "/phase_writes.hex"})) begin
       for (int i = 0; i < MAX_CONFIG; i++) begin
         phase_writes[i] = '1;
@@ -157,10 +159,17 @@ module avp_tb_case;
           toggle_phase = int'(phase_writes[phase_write_count][63:48]);
           toggle_data = phase_writes[phase_write_count][31:0];
         end
+        if (phase_writes[phase_write_count][47:44] == 4'd2) begin
+          held_phase = int'(phase_writes[phase_write_count][63:48]);
+        end
         phase_write_count++;
       end
       if (!has_phase_counters || toggle_phase >= phase_count) begin
         fail("phase writes need phase_counters.hex and a toggle phase inside the case");
+        return;
+      end
+      if (held_phase == 0 || held_phase >= phase_count || !has_phase_records) begin
+        fail("a held write needs phase_records.hex and a phase before it");
         return;
       end
     end
@@ -254,9 +263,15 @@ module avp_tb_case;
     return phase_writes[i][63:48] == 16'(p) && phase_writes[i][47:44] == 4'd0;
   endfunction
 
+  // Kind 2 lands at the break into phase p on a full FIFO, with the record
+  // port held since the break into the phase before.
+  function automatic bit held_write(int i, int p);
+    return phase_writes[i][63:48] == 16'(p) && phase_writes[i][47:44] == 4'd2;
+  endfunction
+
   function automatic bit counters_cleared_at(int p);
     for (int i = 0; i < phase_write_count; i++) begin
-      if (break_write(i, p) && phase_writes[i][43:32] == ADDR_CONTROL && phase_writes[i][2]) begin
+      if ((break_write(i, p) || held_write(i, p)) && phase_writes[i][43:32] == ADDR_CONTROL && phase_writes[i][2]) begin
         return 1;
       end
     end

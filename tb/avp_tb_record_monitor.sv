@@ -251,10 +251,29 @@ module avp_tb_record_monitor (
     end
   endtask
 
-  task automatic count_from_here();
+  // UNMATCHED records still held in the slice were made before the clear,
+  // so the count of kept misses leaves them out.
+  task automatic count_from_here(int held_unmatched = 0);
     counted_base = received_since_clear;
-    unmatched_base = unmatched_received;
+    unmatched_base = unmatched_received + held_unmatched;
   endtask
+
+  // Line of the next ordered record to come
+  function automatic int next_line();
+    if (ordered_next < ordered.size()) begin
+      return ordered[ordered_next];
+    end
+    return expected_count;
+  endfunction
+
+  function automatic int status_lines(int first, int last, logic [2:0] status);
+    int total;
+    total = 0;
+    for (int i = first; i < last && i < expected_count; i++) begin
+      total += int'(expected[i][130:128] == status);
+    end
+    return total;
+  endfunction
 
   function automatic int counted();
     return received_since_clear - counted_base;
