@@ -36,7 +36,7 @@ walker/stretch.hex
     repeat and the number of repeats. The repeats follow one another without
     idle cycles, and every repeat has the same lengths and item layout.
 
-ahb/phase_writes.hex
+ahb/phase_writes.hex, ageing/phase_writes.hex
     Register writes tied to phases, one 64-bit line each: {phase[15:0],
     kind[3:0], addr[11:0], data[31:0]}. Kind 0 is a write that the bench
     makes at the break into that phase, once the earlier phases are idle,
@@ -2198,6 +2198,24 @@ def ageing():
         send_request(case, transaction)
         send_answer(case, transaction)
 
+    # With UNMATCHED_DROP at 1 the scan retires requests before their answers
+    # come, and those answers then miss without a record (review case E-6).
+    case.phase(model.SWEEP_SETTLE, late_base,
+               [(REG_CONTROL, model.CONTROL_SCAN_ENABLE | model.CONTROL_UNMATCHED_DROP)])
+    retired = [short.transaction(spread()) for _ in range(16)]
+    for transaction in retired:
+        send_request(case, transaction)
+    for _ in range(4):
+        transaction = short.transaction(spread())
+        send_request(case, transaction)
+        send_answer(case, transaction)
+    late_base += (AGEING_TIMEOUT + 20) << 10
+    case.phase(model.SWEEP_SETTLE, late_base)
+    for transaction in retired:
+        send_answer(case, transaction)
+        transaction = short.transaction(spread())
+        send_request(case, transaction)
+        send_answer(case, transaction)
     return case
 
 
