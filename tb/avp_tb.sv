@@ -1300,6 +1300,33 @@ module avp_tb;
     u_ingress.idle(0);
   endtask
 
+  // Header-only Diameter CCA whose key is key.
+  task automatic send_answer_to_key(logic [47:0] key);
+    logic [31:0] meta;
+    logic [159:0] message;
+    bit taken;
+    meta = {15'h0, 1'b0, !key[32], key[47:33]};
+    message = {8'h01, 24'd20, 8'h00, 24'd272, 32'd4, key[31:0], 32'($urandom)};
+    @(posedge core_clk);
+    u_ingress.offer({1'b1, 1'b0, 1'b0, 5'd16, meta, {<<8{message[159:32]}}}, taken);
+    u_ingress.offer({1'b0, 1'b1, 1'b0, 5'd4, meta, 96'h0, {<<8{message[31:0]}}}, taken);
+    u_ingress.idle(0);
+  endtask
+
+  // Polls counter index until it reads value.
+  task automatic wait_counter(int index, logic [31:0] value, string when);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      read_core(MESSAGES + 12'(4 * index), data);
+      polls++;
+    end while (data !== value && polls < 200);
+    if (data !== value) begin
+      fail($sformatf("%s: counter %s reads %0d, expected %0d", when, COUNTER_NAMES[index], data, value));
+    end
+  endtask
+
   // The end of a clear sweep starts a new ageing sweep at set 0. The scan is
   // stopped away from set 0 before the CLEAR and restarted with a request
   // expired in set 0 and one in set 255, so the set 0 record must come first.
@@ -1580,6 +1607,7 @@ module avp_tb;
     u_ahb.write(INT_ENABLE, 32'h0);
     check_irq(1'b0, "after disabling");
     u_ahb.write(INT_STATUS, 32'hf);
+    control_write_during_sweep();
 
     // the case's traffic from a clean core, counters against the model
     u_ahb.write(CONTROL, 32'h9);
@@ -1631,6 +1659,110 @@ module avp_tb;
     end
 
     counter_carry();
+  endtask
+
+  // Review case E-9: CONTROL written 0x0000_000B while a requested clear
+  // sweep runs, with the scan stopped before. The sweep does not start
+  // again, and the scan and UNMATCHED_DROP are in force from the write on,
+  // so a request is retired by the scan and its answer then misses without
+  // a record.
+  localparam int SWEEP_CYCLES = 270;
+
+  task automatic control_write_during_sweep();
+    logic [31:0] data;
+    logic [31:0] stamp;
+    logic [31:0] earlier [9];
+    logic [31:0] later [9];
+    logic [31:0] increments [9];
+    logic [47:0] key;
+    longint cleared;
+    int cycles;
+    $display("%0.3f ns ahb: CONTROL 0000000B during a clear sweep", $realtime);
+    write_core(CONTROL, 32'h0);
+    write_core(TIMEOUT, 32'd2);
+    write_core(INT_STATUS, 32'hf);
+    write_core(CONTROL, 32'h2);
+    cleared = core_cycles;
+    repeat (100) begin
+      @(posedge core_clk);
+    end
+    read_core(STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h 100 core cycles after a CLEAR, expected the sweep busy", data));
+    end
+    write_core(CONTROL, 32'hb);
+    read_core(CONTROL, data);
+    if (data !== 32'h9) begin
+      fail($sformatf("CONTROL reads %h after 0000000B was written during a clear sweep, expected 00000009", data));
+    end
+    read_core(STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h after CONTROL was read back, expected the first sweep still busy", data));
+    end
+
+    // one sweep only: in_ready returns with the first sweep's end and stays
+    while (u_checker.core_ready !== 1'b1 && core_cycles - cleared < 4 * SWEEP_CYCLES) begin
+      @(posedge core_clk);
+    end
+    if (core_cycles - cleared > SWEEP_CYCLES) begin
+      fail($sformatf("in_ready high %0d core cycles after the CLEAR ended, so the sweep started again",
+                     core_cycles - cleared));
+    end
+    u_ahb.expect_read(INT_STATUS, CLEAR_DONE, "INT_STATUS after the sweep with a CLEAR written in it");
+    u_ahb.write(INT_STATUS, CLEAR_DONE);
+    for (cycles = 0; cycles < 2 * SWEEP_CYCLES && u_checker.core_ready === 1'b1; cycles++) begin
+      @(posedge core_clk);
+    end
+    if (cycles < 2 * SWEEP_CYCLES) begin
+      fail($sformatf("in_ready fell %0d core cycles after the sweep ended", cycles));
+    end
+    u_ahb.expect_read(INT_STATUS, 32'h0, "INT_STATUS after a second sweep could have ended");
+    u_ahb.expect_read(STATUS, 32'h0, "STATUS after the sweep", 32'h1);
+
+    // SCAN_ENABLE: the scan retires a request; UNMATCHED_DROP: its answer
+    // then misses and makes no record
+    read_counters(earlier);
+    u_records.captured.delete();
+    u_records.capture = 1;
+    send_request_to_set(15'h2b9, 8'd77, key);
+    wait_counter(2, earlier[2] + 32'd1, "request after the sweep");
+    stamp = timestamp;
+    @(posedge core_clk);
+    timestamp <= stamp + (32'd4 << 10);
+    cycles = 0;
+    while (u_records.captured.size() == 0 && cycles < 4000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (u_records.captured.size() != 1 || u_records.captured[0][130:128] !== 3'd4
+        || u_records.captured[0][127:80] !== key) begin
+      fail($sformatf("%0d records after the request expired, expected the scan's TIMEOUT of key %h",
+                     u_records.captured.size(), key));
+    end
+    send_answer_to_key(key);
+    wait_counter(3, earlier[3] + 32'd1, "answer to the retired request");
+    repeat (200) begin
+      @(posedge core_clk);
+    end
+    if (u_records.captured.size() != 1) begin
+      fail($sformatf("%0d records after the answer to the retired request, UNMATCHED_DROP keeps only the TIMEOUT",
+                     u_records.captured.size()));
+    end
+    // two messages, the request, the answer, its miss, the TIMEOUT and its record
+    increments = '{32'd2, 32'd0, 32'd1, 32'd1, 32'd0, 32'd1, 32'd0, 32'd1, 32'd1};
+    read_counters(later);
+    for (int i = 0; i < 9; i++) begin
+      data = earlier[i] + increments[i];
+      if (later[i] !== data) begin
+        fail($sformatf("counter %s reads %0d after the retired request's answer, expected %0d", COUNTER_NAMES[i],
+                       later[i], data));
+      end
+    end
+    u_records.capture = 0;
+    @(posedge core_clk);
+    timestamp <= stamp;
+    write_core(CONTROL, 32'h1);
+    write_core(TIMEOUT, TIMEOUT_RESET);
   endtask
 
   // A counter runs past 65,535, so its upper half counts. One-beat messages
