@@ -2461,7 +2461,117 @@ module avp_tb;
     end
     wait_records("end of traffic");
     check_counters("end of traffic");
+    control_write_reset_sweep();
     u_ahb.expect_read(TIMEOUT, timeout_value, "TIMEOUT after every fabric reset");
+  endtask
+
+  // A CONTROL write with the fabric reset sampled lag fabric edges after the
+  // request rose (0 is the edge that would raise it).
+  task automatic control_write_under_fabric_reset(logic [31:0] data, int lag, output int response);
+    logic [31:0] unused;
+    u_ahb.lock();
+    branch_done[48] = 0;
+    branch_done[49] = 0;
+    fork
+      begin
+        u_ahb.issue(1'b1, CONTROL, 3'd2, data, unused, response);
+        branch_done[48] = 1;
+      end
+      begin
+        @(u_ahb.address_taken);
+        repeat (lag) begin
+          @(posedge fabric_clk);
+        end
+        fabric_rst_n <= 1'b0;
+        repeat (FABRIC_RESET_CYCLES) begin
+          @(posedge fabric_clk);
+        end
+        fabric_rst_n <= 1'b1;
+        branch_done[49] = 1;
+      end
+    join_none
+    wait (branch_done[48] && branch_done[49]);
+    u_ahb.release_bus();
+    u_ahb.unlock();
+  endtask
+
+  // Review case E-11: CONTROL written 0x0000_000C (UNMATCHED_DROP and
+  // COUNTER_CLEAR, SCAN_ENABLE 0) over 0x0000_0001, with the fabric reset
+  // one fabric cycle after the request, and in a few trials at the request
+  // edge or a cycle later. The write acts whole (CONTROL 0x0000_0008 and
+  // every counter 0) or not at all (0x0000_0001 and the counters kept), and
+  // the misses that follow are dropped or kept as CONTROL reads.
+  localparam int CONTROL_RESET_TRIALS = 12;
+  localparam int CONTROL_RESET_MISSES = 2;
+
+  task automatic control_write_reset_sweep();
+    logic [31:0] earlier [9];
+    logic [31:0] later [9];
+    logic [31:0] expected;
+    logic [31:0] data;
+    int response;
+    int lag;
+    int first;
+    int kept;
+    bit whole;
+    int outcome [3][2];
+    $display("%0.3f ns reset_fabric: CONTROL writes cut by a fabric reset", $realtime);
+    outcome = '{'{0, 0}, '{0, 0}, '{0, 0}};
+    u_records.captured.delete();
+    u_records.capture = 1;
+    for (int trial = 0; trial < CONTROL_RESET_TRIALS; trial++) begin
+      lag = (trial % 3 == 2) ? 2 * ((trial / 3) % 2) : 1;
+      write_core(CONTROL, 32'h1);
+      read_counters(earlier);
+      repeat ($urandom_range(3)) begin
+        @(posedge fabric_clk);
+      end
+      control_write_under_fabric_reset(32'hc, lag, response);
+      read_core(CONTROL, data);
+      whole = (data === 32'h8);
+      if (data !== 32'h8 && data !== 32'h1) begin
+        fail($sformatf("CONTROL reads %h after its write of 0000000C met a fabric reset %0d fabric edges %s",
+                       data, lag, "after the request edge, expected 00000008 or 00000001"));
+      end
+      if (response == ERROR || (response == OKAY && !whole)) begin
+        fail($sformatf("CONTROL write under a fabric reset ended %s with CONTROL %h", u_ahb.response_name(response),
+                       data));
+      end
+      read_counters(later);
+      for (int i = 0; i < 9; i++) begin
+        expected = whole ? 32'h0 : earlier[i];
+        if (later[i] !== expected) begin
+          fail($sformatf("counter %s reads %0d after a cut CONTROL write with CONTROL %h, expected %0d",
+                         COUNTER_NAMES[i], later[i], data, expected));
+        end
+      end
+      outcome[lag][whole]++;
+
+      // misses after it are kept or dropped as CONTROL reads
+      first = u_records.captured.size();
+      for (int i = 0; i < CONTROL_RESET_MISSES; i++) begin
+        send_answer_to_key({15'h6d5b, 1'b0, $urandom});
+      end
+      wait_counter(3, later[3] + 32'(CONTROL_RESET_MISSES), "misses after a cut CONTROL write");
+      repeat (100) begin
+        @(posedge core_clk);
+      end
+      kept = 0;
+      for (int i = first; i < u_records.captured.size(); i++) begin
+        kept += int'(u_records.captured[i][130:128] == 3'd5);
+      end
+      if (kept != (whole ? 0 : CONTROL_RESET_MISSES) || u_records.captured.size() != first + kept) begin
+        fail($sformatf("%0d records, %0d UNMATCHED, for %0d misses with CONTROL %h",
+                       u_records.captured.size() - first, kept, CONTROL_RESET_MISSES, data));
+      end
+      wait_counter(5, later[5] + 32'(CONTROL_RESET_MISSES), "UNMATCHED after a cut CONTROL write");
+      wait_counter(8, later[8] + 32'(kept), "RECORDS after a cut CONTROL write");
+    end
+    u_records.capture = 0;
+    write_core(CONTROL, 32'h1);
+    $display("CONTROL under fabric reset, whole/none: %0d/%0d at the request edge, %0d/%0d a cycle after, %s",
+             outcome[0][1], outcome[0][0], outcome[1][1], outcome[1][0],
+             $sformatf("%0d/%0d two after", outcome[2][1], outcome[2][0]));
   endtask
 
   // -------------------------------------------------------------------------
