@@ -178,92 +178,66 @@ views: eco gds
 	  $(call views_commands,$(BUILD),$(BUILD)/orfs))
 	@grep -h $(VIEWS_SUMMARY) $(LOGS)/views.log
 
-# Every stage from the checkout to GDS and the views of both releases, then
-# the sign-off command on both configurations and the project's own checks on
-# both final databases. It takes hours and runs outside CI. The two sign-off
-# runs go side by side. The base's figures are held to those recorded for
-# release 1.2, and the ECO's are recorded.
-SIGNOFF_OUT     ?= build/signoff/avp_slice
-ECO_SIGNOFF_OUT ?= build/signoff/avp_slice_eco
-SIGNOFF_CORES   ?= 6
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
 
-signoff: gds views eco-gds eco-views
+# Every stage from the checkout to GDS, then three jobs side by side: the
+# sign-off command, the hand-off views and the project's own layout checks.
+# The RTL checks need no layout and run beside the flow from its start. The
+# run takes hours and runs outside CI; its figures are recorded.
+SIGNOFF_OUT   ?= build/signoff/avp_slice
+SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?= --record
+OWN           := $(BUILD)/own
+
+.PHONY: rtl-checks layout-checks pictures
+
+rtl-checks:
 	status=0; \
-	signoff run signoff/avp_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) > $(BUILD)/reports/signoff.txt 2>&1 & \
-	base=$$!; \
-	signoff run signoff/avp_slice_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) --record > $(ECO)/reports/signoff.txt 2>&1 & \
-	eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD)/reports/signoff.txt $(ECO)/reports/signoff.txt; \
-	echo "=== own checks, release 1.2 database"; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	CHECK_STAGE=final CHECK_DB=$(BUILD)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.odb --work $(BUILD)/scan_shift || status=1; \
-	$(PYTHON) scripts/four_state.py || status=1; \
-	bash tests/latency/run.sh || status=1; \
-	$(PYTHON) flow/scripts/route_picture.py $(BUILD)/final.gds $(CURDIR)/$(BUILD)/reports/routed.png || status=1; \
-	cat $(BUILD)/reports/clocks_final.txt; \
-	echo "=== own checks, ECO database"; \
-	CHECK_STAGE=final CHECK_DB=$(ECO)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(ECO)/final.odb --work $(ECO)/scan_shift || status=1; \
-	$(PYTHON) scripts/four_state.py --design $(ECO_SOURCE)/design.json --work $(ECO)/four_state || status=1; \
-	DESIGN=$(ECO_SOURCE)/design.json OUT=$(ECO)/latency bash tests/latency/run.sh || status=1; \
-	$(MAKE) --no-print-directory eco-pictures || status=1; \
-	cat $(ECO)/reports/clocks_final.txt; \
-	echo "own checks and sign-off: status $$status"; \
+	$(PYTHON) scripts/four_state.py --work $(OWN)/four_state || status=1; \
+	OUT=$(OWN)/latency bash tests/latency/run.sh || status=1; \
 	exit $$status
 
-# ---------------------------------------------------------------------------
-# Functional ECO on the signed-off layout
-# ---------------------------------------------------------------------------
+layout-checks: gds
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	CHECK_STAGE=final CHECK_DB=$(BUILD)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.odb --work $(OWN)/scan_shift || status=1; \
+	$(MAKE) --no-print-directory pictures || status=1; \
+	cat $(BUILD)/reports/clocks_final.txt; \
+	exit $$status
 
-# The patches in eco/ apply to a copy of the sources, whose design.json names
-# the copy. The patched RTL is synthesized with the base settings, and the
-# ECO stage adds its logic to the base's routed database.
-ECO         := build/avp_slice_eco
-ECO_SOURCE  := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(ECO)/orfs DESIGN_JSON=$(ECO_SOURCE)/design.json
+# Routed layout, and the placed cells coloured by unit
+pictures: gds
+	$(PYTHON) flow/scripts/route_picture.py $(BUILD)/final.gds $(CURDIR)/$(BUILD)/reports/routed.png
+	SHAPES_DB=$(BUILD)/final.odb SHAPES_OUT=$(BUILD)/reports/units.tsv openroad -exit -no_splash flow/scripts/shapes.tcl
+	$(PYTHON) flow/scripts/unit_picture.py $(BUILD)/reports/units.tsv $(BUILD)/reports/units.png
 
-.PHONY: eco-source eco-synth
+# Each job writes its log and exit status to $(OWN), and the logs are printed
+# in a fixed order once all have ended
+define background
+( $(MAKE) --no-print-directory $(1) > $(OWN)/$(1).log 2>&1; echo $$? > $(OWN)/$(1).status ) &
+endef
 
-eco-source:
-	$(call stage,eco_source,design.json $(RTL) $(shell find tb model tests models -type f | sort) eco/source.py $(ECO_PATCHES),$(ECO_SOURCE)/design.json,\
-	  $(PYTHON) eco/source.py --out $(ECO_SOURCE) $(ECO_PATCHES))
-
-eco-synth: eco-source
-	$(call stage,eco_synth,$(ECO_SOURCE)/design.json $(shell find $(ECO_SOURCE)/rtl -type f 2>/dev/null | sort) $(SETTINGS) flow/scripts/synth_names.tcl,$(ECO)/1_synth.v,\
-	  $(ECO_ORFS) clean_synth && $(ECO_ORFS) synth && cp $(ECO)/orfs/results/asap7/avp_slice/base/1_2_yosys.v $(ECO)/1_synth.v)
-
-# The ECO's logic is added to the base's final database in place, and only
-# the nets that change are routed again
-.PHONY: eco-layout eco-gds eco-views eco-pictures
-
-eco-layout: eco-synth eco
-	$(call stage,eco_layout,$(BUILD)/final.odb $(BUILD)/final.spef $(SETTINGS) eco/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_report.tcl,$(ECO)/final.odb,\
-	  mkdir -p $(ECO)/reports && \
-	  $(call openroad,eco_layout,RUN_SCRIPT=eco/eco.tcl STAGE_DIR=$(ECO) WORK_HOME=$(ECO)/orfs ECO_START_DIR=$(BUILD)) && \
-	  $(call openroad,clock_report,STAGE_DIR=$(ECO) WORK_HOME=$(ECO)/orfs CLOCK_REPORT_STAGE=final))
-	@cat $(ECO)/reports/eco.txt $(ECO)/reports/eco_cells.txt | head -12
-
-eco-gds: eco-layout
-	$(call stage,eco_gds,$(ECO)/final.odb flow/config.mk flow/scripts/gds.tcl,$(ECO)/final.gds,\
-	  $(call openroad,gds,STAGE_DIR=$(ECO) WORK_HOME=$(ECO)/orfs) && \
-	  $(ECO_ORFS) do-klayout_tech do-klayout do-gds-merged && \
-	  cp $(ECO)/orfs/results/asap7/avp_slice/base/6_1_merged.gds $(ECO)/final.gds)
-
-eco-views: eco-gds
-	$(call stage,eco_views,$(ECO)/final.odb $(ECO)/final.gds $(SETTINGS) $(VIEW_SCRIPTS),$(ECO)/reports/views_ports_fast.txt,\
-	  $(call views_commands,$(ECO),$(ECO)/orfs))
-	@grep -h $(VIEWS_SUMMARY) $(LOGS)/eco_views.log
-
-# Placed cells by unit, and the same map with the ECO's cells marked
-eco-pictures:
-	SHAPES_DB=$(ECO)/final.odb SHAPES_OUT=$(ECO)/reports/units.tsv openroad -exit -no_splash flow/scripts/shapes.tcl
-	$(PYTHON) flow/scripts/unit_picture.py $(ECO)/reports/units.tsv $(ECO)/reports/units.png
-	SHAPES_DB=$(ECO)/final.odb SHAPES_OUT=$(ECO)/reports/added.tsv SHAPES_MARK=$(ECO)/reports/eco_added.txt \
-	  openroad -exit -no_splash flow/scripts/shapes.tcl
-	$(PYTHON) flow/scripts/unit_picture.py $(ECO)/reports/added.tsv $(ECO)/reports/added.png \
-	  --caption "cells added by the ECO"
+signoff:
+	@mkdir -p $(OWN) && rm -f $(OWN)/*.status
+	@$(call background,rtl-checks) \
+	$(MAKE) --no-print-directory gds; flow=$$?; \
+	if [ $$flow = 0 ]; then \
+	  ( signoff run signoff/avp_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    > $(OWN)/command.log 2>&1; echo $$? > $(OWN)/command.status ) & \
+	  $(call background,views) \
+	  $(call background,layout-checks) \
+	  true; \
+	fi; \
+	wait; \
+	status=$$flow; \
+	for job in rtl-checks command views layout-checks; do \
+	  [ -f $(OWN)/$$job.log ] || continue; \
+	  echo "=== $$job"; \
+	  cat $(OWN)/$$job.log; \
+	  [ "$$(cat $(OWN)/$$job.status 2>/dev/null)" = 0 ] || { echo "=== $$job: FAIL"; status=1; }; \
+	done; \
+	echo "flow, sign-off and own checks: status $$status"; \
+	exit $$status

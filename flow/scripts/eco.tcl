@@ -55,6 +55,7 @@ read_spef -corner fast $::env(STAGE_DIR)/$input.spef
 
 if {$round == 1} {
   file delete $reports/eco.txt
+  file delete $reports/eco_times.txt
 }
 proc eco_label {name} {
   return [expr {$::round == 1 ? $name : "$name $::round"}]
@@ -279,6 +280,7 @@ set rerouted [llength [lmap name [unwired_nets $block] {expr {$name in $unwired_
 puts "nets to route again: $rerouted"
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco$suffix.rpt
+report_time [eco_label "global route"]
 
 # ---------------------------------------------------------------------------
 # Detailed route
@@ -318,6 +320,7 @@ for {set attempt 1} {1} {incr attempt} {
   odb::dbWire_destroy $wire
   puts "attempt $attempt stopped with DRT-1231 at $pin: wire of [$net getName] removed"
 }
+report_time [eco_label "detailed route"]
 
 check_antennas
 global_connect
@@ -328,6 +331,7 @@ foreach net {VDD VSS} {
 # The database is written ahead of any parasitic extraction, which drops the
 # router's patches
 write_stage $::env(STAGE_DIR)/final.odb
+report_time [eco_label "checks, write"]
 
 # ---------------------------------------------------------------------------
 # Slack on extracted parasitics

@@ -13,7 +13,19 @@ proc read_mode {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# Seconds since the previous figure line, in eco_times.txt, to show what the
+# ECO sessions spend their time on
+set ::step_start [clock seconds]
+proc report_time {label} {
+  set now [clock seconds]
+  set out [open $::env(STAGE_DIR)/reports/eco_times.txt a]
+  puts $out [format "%-22s %6d s" $label [expr {$now - $::step_start}]]
+  close $out
+  set ::step_start $now
+}
+
 proc report_figures {label} {
+  report_time $label
   read_mode shift
   set shift_slow [worst_slack -min -corner slow]
   set shift_fast [worst_slack -min -corner fast]

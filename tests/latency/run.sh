@@ -10,8 +10,7 @@ cd "$(dirname "$0")/../.."
 # kit cells used in the RTL (the clock gate)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 CELLS="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-# DESIGN names another design file, such as the ECO's patched copy, whose
-# RTL and bench are then used
+# DESIGN names another design file, whose RTL and bench are then used
 DESIGN=${DESIGN:-design.json}
 OUT=${OUT:-build/latency}
 RTL=$(python3 -c "import json; print(' '.join(json.load(open('$DESIGN'))['files']))")
