@@ -13,17 +13,22 @@ its ingress, and sends its records to the DMA block across the slice. Its
 function, ports and registers are given in the AVP Slice Specification and the AVP
 Slice Interface.
 
-Release 1.3 hands off the ECO database of run R7 (runs/runs.rst, section
-19), built by ``make eco-views``. Run R7 rebuilt release 1.2's database from
-an empty folder, identical to run R6's, and added the ``UNMATCHED_DROP``
-register of the AVP Slice Interface, section 7, to it as an ECO: 19 cells
-placed in free sites and 47 nets routed again, with no cell of release 1.2
-moved. The views' read-back, the model comparison, the clock tree and the scan
-chains of sections 3 and 6 were measured on R7's ECO database. The outline and
-pins of section 2 are unchanged from release 1.2, and their figures come from
-run R3. The supply straps and the drop of section 5 are R5's, and R7's
-sign-off read the same drop on both databases. The table latency of section 8
-was measured on run R4 and again on the patched RTL of release 1.3.
+The views are built from the final database of the flow by ``make views``
+(section 6). The figures of these notes were measured on earlier layouts of the
+block, in the runs listed below (AVP Slice Implementation Runs). Run R7 is the
+layout of release 1.3. The next layout is built from the same sources by the
+whole flow, and the figures of its closing run take their place.
+
+=======  ==================================================  ============================
+Section  Figures                                             Measured in
+=======  ==================================================  ============================
+2        outline, abstract, pin spans and pin shapes         run R3
+3        clock latency and skew, scan chain lengths          run R7
+5        supply strap positions                              run R5
+5        power and static drop                               run R7, as in runs R5 and R6
+6        view read-back, model against flat slack, density   run R7
+8        table latency                                       runs R4 and R7
+=======  ==================================================  ============================
 
 ====================================
 2 Outline, notch and abstract
@@ -33,7 +38,8 @@ was measured on run R4 and again on the patched RTL of release 1.3.
 -----------
 
 The outline is an L whose north-east quarter is left to the reassembler. With the
-origin at the block's south-west corner, its corners are listed below.
+origin at the block's south-west corner, its corners are listed below, as read
+in run R3.
 
 ================================  ===================================================================================
 Item                              Value
@@ -66,7 +72,7 @@ the L reaches the top through the OVERLAP shape of the LEF.
 ------------
 
 ``avp_slice.lef`` is written by ``flow/scripts/view_lef.tcl`` from the final
-database. Its contents are listed below.
+database. Its contents are listed below, with the figures of run R3.
 
 =====================  ==========================================================================
 Item                   Content
@@ -98,7 +104,7 @@ reads the L itself (section 6.2).
 Every signal pin sits on the outline of the L, on the layer listed below. The
 ingress pins are on the inner vertical edge of the notch (x = 134.460 um) and
 end on it, so the reassembler reaches them from inside the notch. The positions
-of single pins are in the LEF.
+of single pins are in the LEF. The spans and shapes below were read in run R3.
 
 ===========================================  ====  =====  ==========================  ==============  ==============
 Ports                                        Pins  Layer  Edge                        Span (um)       Pin shape (um)
@@ -144,8 +150,9 @@ Pin                Kind                         Requirement at the top
 The block's budgets count from the mean clock arrival at its port registers,
 and its Liberty views give the clock latency to those registers at each corner.
 The top balances its own registers on the ingress, record, timestamp and AHB
-paths to that latency. The tree of R7's ECO database is listed below. The
-SRAM clock figures rest on typical-only views and are estimates.
+paths to that latency. The tree measured in run R7 (release 1.3's layout) is
+listed below. The SRAM clock figures rest on typical-only views and are
+estimates.
 
 ==========================  ========  =======  ========  =======
 Clock and sinks             SS mean   SS skew  FF mean   FF skew
@@ -158,13 +165,12 @@ Clock and sinks             SS mean   SS skew  FF mean   FF skew
 The only crossings between the two clocks are inside the block, and its
 constraints bound them. The top adds no exception for them.
 
-The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. In R7's ECO
-database chains 0 to 5 hold 1,136 ``core_clk`` flops each and chain 6 holds
-1,135, and chain 7 holds the 191 ``fabric_clk`` flops. The ``UNMATCHED_DROP``
-flop joined chain 5, the nearest chain that kept the core chains within one
-flop. The scan flops have only an
-inverted output, so a chain may invert its data, and the shift simulation takes
-each chain's polarity from the netlist.
+The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6
+hold the ``core_clk`` flops, balanced within one flop, and chain 7 holds the
+``fabric_clk`` flops. In run R7 chains 0 to 5 held 1,136 flops each, chain 6
+held 1,135 and chain 7 held 191. The scan flops have only an inverted output,
+so a chain may invert its data, and the shift simulation takes each chain's
+polarity from the netlist.
 
 ====================================
 4 Resets and start-up sequence
@@ -186,10 +192,10 @@ any time. The minimum lengths are given in the AVP Slice Specification, section
    ``in_ready`` rises at the same time.
 5. Write the match entries (``MATCH_CODE``, ``MATCH_VENDOR``, then
    ``MATCH_WRITE`` for each), ``TIMEOUT`` and ``INT_ENABLE``.
-6. From release 1.3, set ``CONTROL.UNMATCHED_DROP`` if answers that miss the
-   table are to make no record. ``CONTROL`` is changed by reading it and writing
-   it back with bit 3 changed, so that ``SCAN_ENABLE`` keeps its value. A core
-   reset clears the bit, so software sets it again after each core reset.
+6. Set ``CONTROL.UNMATCHED_DROP`` if answers that miss the table are to make
+   no record. ``CONTROL`` is changed by reading it and writing it back with bit
+   3 changed, so that ``SCAN_ENABLE`` keeps its value. A core reset clears the
+   bit, so software sets it again after each core reset.
 
 Until the match entries are written, messages are decoded and paired with no
 digest or address extracted. Either reset can later be applied alone, in
@@ -223,11 +229,11 @@ The block's static drop is signed off at 2% per rail, measured from its M9 pins,
 and designed to 1% (AVP Slice Specification, section 17). The drop of the chip's
 grid up to those pins adds to the block's own, so the top's share of the chip
 limit must hold it. The plan estimates 100 mW for one block, 60 mW of it in the
-fifteen macros. Runs R5, R6 and R7 (both databases) measured 134.5 mW and a
-static drop of 0.76% on VDD and 0.67% on VSS. Run R4, with the mesh at 20.16 um, had 5.32% on VDD at the
-ingress register file ``u_ing/u_low/u_macro`` (AVP Slice Specification,
-section 17.4). These power and drop figures
-rest on typical-only SRAM views and are estimates.
+fifteen macros. Run R7 (release 1.3's layout) measured 134.5 mW and a static
+drop of 0.76% on VDD and 0.67% on VSS, as runs R5 and R6 did. Run R4, with the
+mesh at 20.16 um, had 5.32% on VDD at the ingress register file
+``u_ing/u_low/u_macro`` (AVP Slice Specification, section 17.4). These power
+and drop figures rest on typical-only SRAM views and are estimates.
 
 ================
 6 Hand-off views
@@ -236,11 +242,10 @@ rest on typical-only SRAM views and are estimates.
 6.1 Files
 ---------
 
-``make eco-views`` writes the views below from the ECO's final database into
-``build/avp_slice_eco/views/``, and reads the GDS that ``make eco-gds`` streams
-into ``build/avp_slice_eco/``. ``make views`` does the same for release 1.2's
-database in ``build/avp_slice/``. None of them is committed. Section 6.2 gives
-their read-back on R7's ECO database.
+``make views`` writes the views below from the final database into
+``build/avp_slice/views/``, and reads the GDS that ``make gds`` streams into
+``build/avp_slice/``. None of them is committed. Section 6.2 gives their
+read-back in run R7 (release 1.3's layout).
 
 =============  ==================================  ==============================================================
 View           File                                Content
@@ -276,11 +281,11 @@ driver into every arc.
 -------------
 
 Every view is read once by its consumer, and a view that fails to read, or
-reads with a warning, fails ``make eco-views``. The checks and their results on
-R7's ECO database are listed below.
+reads with a warning, fails ``make views``. The checks and their results in
+run R7 are listed below.
 
 =====================  ======================  ===========================================================================
-View                   Reader                  Result on R7's ECO database
+View                   Reader                  Result in run R7
 =====================  ======================  ===========================================================================
 LEF                    OpenROAD                one BLOCK of 268.920 x 179.280 um with 570 pins; with the OVERLAP layer
                                                declared, an L of 6 corners and 36,159.0 um2; obstructions cover 100% of
@@ -291,7 +296,7 @@ Liberty, 3 corners     OpenROAD                read without a warning; 782 arcs 
                                                2 arcs marked as SRAM estimates
 netlist, SPEF, SDC     OpenSTA (``sta``)       each mode at SS read without a warning; every loaded driver annotated
                                                (208 drivers without a load, not broken down); setup +16.82 ps and TNS
-                                               0 in func and capture, as the sign-off of R7's ECO database found, hold
+                                               0 in func and capture, as the sign-off of run R7 found, hold
                                                +21.77 ps at SS; shift setup +291.87 ps, hold +22.47 ps
 power-aware netlist    OpenROAD                linked on the kit's LEFs; VDD and VSS reach all 59,509 standard cells,
                                                and the 15 macros in the file
@@ -318,8 +323,8 @@ on its path to the port register, and an output's hold takes the
 clock-to-output of its one arc. The differences scale with the clock latency
 (about 20 ps at SS and 11 ps at FF on the ingress inputs). The margin of ``make views`` is therefore 35 ps,
 10% of the SS latency of ``core_clk`` in run R3 (342.6 ps), and a model that
-departs further fails the target. The differences on R7's ECO database
-(model slack less flat slack, in ps) are listed below.
+departs further fails the target. The differences in run R7 (model slack less
+flat slack, in ps) are listed below.
 
 =====================================  =====  ===========  ===========  ===========  ===========
 Ports                                  Ports  SS setup     SS hold      FF setup     FF hold
@@ -356,7 +361,7 @@ with a 10% derate. These figures rest on them and are estimates:
   the output FIFO macro ``u_out/u_fifo/u_macro`` (fakeram7_64x256); each carries
   the user attribute ``sram_view : "typical only"`` and a comment naming the
   macro, and each model's header says so,
-- every slack of run R7 on a path that starts or ends at a macro, and the
+- every slack on a path that starts or ends at a macro, and the
   ``core_clk`` latency to the SRAM clock pins in section 3, whose load comes
   from the typical views,
 - the power in section 5, whose macro share comes from the typical
@@ -374,14 +379,14 @@ GDS are empty (``fakeram_256x64`` 12 times, ``fakeregfile_128x64`` twice,
 ``fakeram7_64x256`` once), and the top merges their layout.
 
 The ``gds`` stage places no metal fill. Filler and decap cells are placed in the
-rows by the routing and ECO stages, so the rows are full. For metal fill the
-kit offers no rules: the platform sets no ``FILL_CONFIG`` for the flow's
-``density_fill``, and its KLayout deck has no density rule. The only density
-rule of the kit's technology LEF for the block's layers is on M5, 15% to 90% in
-20 um windows stepped by 10 um. In the GDS of R7's ECO database, M5 covers
-5.6% of the L, and 259 of the 283 windows that lie inside the L are below 15%
-(0.3% to 24.8%). The sign-off DRC of R7's ECO database, which drew 98 of 486 windows,
-passed without fill.
+rows by the ``route`` stage and the timing ECO stage (``eco``), so the rows are
+full. For metal fill the kit offers no rules: the platform sets no
+``FILL_CONFIG`` for the flow's ``density_fill``, and its KLayout deck has no
+density rule. The only density rule of the kit's technology LEF for the
+block's layers is on M5, 15% to 90% in 20 um windows stepped by 10 um. In the
+GDS of run R7, M5 covers 5.6% of the L, and 259 of the 283 windows that lie
+inside the L are below 15% (0.3% to 24.8%). The sign-off DRC of run R7, which
+drew 98 of 486 windows, passed without fill.
 
 =============
 7 Rebank map
@@ -423,15 +428,15 @@ to the key macro write that records its hit, miss or delete. The latency bench
 (``tests/latency/run.sh``) replays the table run, observes the table's pipeline
 and compares every operation with the limit of 6 cycles, the original latency of
 the 256x128 design. It was seen to fail with the limit set to 5 in a scratch
-copy. Its result in run R4, at commit 9d77a84, against the reference model's
-table run is listed below.
+copy. Its results against the reference model's table run are listed below,
+from run R4 at commit 9d77a84 and from run R7 on the present RTL and cases.
 
-===========================================  =====  =====  ==============================
-Operations                                   Limit  Plan   Measured
-===========================================  =====  =====  ==============================
-operations with a key write (6,884)          6      4      4 cycles on every one
-operations without a key write (743)         none   none   not applicable
-===========================================  =====  =====  ==============================
+===============================  =====  =====  ========================  ========================
+Operations                       Limit  Plan   Run R4                    Run R7
+===============================  =====  =====  ========================  ========================
+with a key write                 6      4      6,884, 4 cycles each      6,884, 4 cycles each
+without a key write              none   none   743                       750
+===============================  =====  =====  ========================  ========================
 
 The operations without a key write are answers that miss and scan visits that
 find nothing expired. The bench does not separate inserts, replacements and

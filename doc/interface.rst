@@ -225,8 +225,7 @@ its ``CLEAR`` starts a sweep. To change one of the two RW bits, software reads
 ``CONTROL`` and writes it back with only that bit changed. This is safe because
 ``CLEAR`` and ``COUNTER_CLEAR`` read 0. A write of 0x0000_000F reads back as
 0x0000_0009. ``UNMATCHED_DROP`` is cleared by a core reset and kept by a fabric
-reset. Release 1.2 has no ``UNMATCHED_DROP``, and its bit 3 reads 0 and ignores
-writes.
+reset.
 
 A ``MATCH_WRITE`` commits the staged ``MATCH_CODE`` and ``MATCH_VENDOR`` with its
 own fields as one entry. The actions and the match rules are given in the AVP

@@ -1045,10 +1045,10 @@ Run                Content                                                      
 ``malformed``      every rule of section 6.3 among good messages, and a Diameter message
                    cut short behind the header of its last AVP between header-dense answers
 ``ahb``            every register, reset values, access types, unmapped addresses, wrong
-                   size, counters against the model, ``irq``, and from release 1.3
-                   ``UNMATCHED_DROP``: readback, writes at phase breaks with
-                   ``CLEAR`` and ``COUNTER_CLEAR``, and 84 writes toggling the bit in
-                   mid-traffic, some with the FIFO held nearly full
+                   size, counters against the model, ``irq``, and ``UNMATCHED_DROP``
+                   read back, written at phase breaks with ``CLEAR`` and
+                   ``COUNTER_CLEAR``, and toggled 84 times in mid-traffic, some of them
+                   with the FIFO held nearly full
 ``match_update``   repeated entry rewrites under matching traffic
 ``ageing``         timeouts by scan and by insert, four expired ways in one set during
                    back-to-back answers, a late sweep under full load
@@ -1100,31 +1100,33 @@ A separate latency bench (``tests/latency/``) looks inside the table and prints
 read and write are never enabled together.
 
 The case files of each directory are plain hex text, one item a line, and start
-with a comment line that names their generator. They are listed below.
+with a comment line that names their generator. They are listed below. Only the
+``ahb`` case has ``phase_writes.hex`` and ``drops.hex``.
 
-=================  ====================================================================================
-File               Line format
-=================  ====================================================================================
-``counts.hex``     4 lines: beats, expected records, phases, register writes
-``config.hex``     register write before traffic, {address[11:0], data[31:0]}
-``beats.hex``      176 bits: [175:168] idle cycles before the beat, [167] start, [166] end, [165] phase
-                   break, [164:160] ``in_count``, [159:128] ``in_meta``, [127:0] ``in_data``
-``phases.hex``     48 bits: [47:32] settle cycles after the timestamp is driven, [31:0] timestamp
-``records.hex``    260 bits: [259:256] class, 0 for a fixed order among class-0 records and 1 for a
-                   free order (scan timeouts), [255:0] record
-``counters.hex``   9 lines: expected counters from ``MESSAGES`` to ``RECORDS`` in address order
-=================  ====================================================================================
+====================  ====================================================================================
+File                  Line format
+====================  ====================================================================================
+``counts.hex``        4 lines: beats, expected records, phases, register writes
+``config.hex``        register write before traffic, {address[11:0], data[31:0]}
+``beats.hex``         176 bits: [175:168] idle cycles before the beat, [167] start, [166] end, [165] phase
+                      break, [164:160] ``in_count``, [159:128] ``in_meta``, [127:0] ``in_data``
+``phases.hex``        48 bits: [47:32] settle cycles after the timestamp is driven, [31:0] timestamp
+``records.hex``       260 bits: [259:256] class, 0 for a fixed order among class-0 records and 1 for a
+                      free order (scan timeouts), [255:0] record
+``counters.hex``      9 lines: expected counters from ``MESSAGES`` to ``RECORDS`` in address order
+``phase_writes.hex``  64 bits: register write tied to a phase, {phase[15:0], kind[3:0], address[11:0],
+                      data[31:0]}
+``drops.hex``         32 bits, one line for each line of ``records.hex``: [31] set for an UNMATCHED
+                      record of a phase with a kind-1 write, [30:0] index in ``beats.hex`` of the end
+                      beat of its answer
+====================  ====================================================================================
 
-From release 1.3 the ``ahb`` case adds two files. ``phase_writes.hex`` holds
-register writes tied to phases, {phase[15:0], kind[3:0], address[11:0],
-data[31:0]}. Kind 0 is written at the break into the phase, and kind 1 makes
-the testbench toggle ``CONTROL.UNMATCHED_DROP`` in mid-traffic during the
-phase. ``drops.hex`` gives for each record of such a phase that is UNMATCHED
-the index of its answer's end beat, so that the testbench can check the one
-division of the misses that interface section 10 allows. Before a write at a
-phase break and before the final counter read, the testbench waits until
-``UNMATCHED`` reads the model's count, since a dropped answer leaves no record
-to wait for.
+A write of kind 0 is made at the break into its phase. Kind 1 makes the
+testbench toggle ``CONTROL.UNMATCHED_DROP`` in mid-traffic during the phase,
+and ``drops.hex`` then lets it check the one division of the misses that the
+AVP Slice Interface, section 10, allows. Before a write at a phase break and
+before the final counter read, the testbench waits until ``UNMATCHED`` reads
+the model's count, since a dropped answer leaves no record to wait for.
 
 At a phase break the testbench waits until every expected record so far has
 arrived, drives the phase's timestamp and waits its settle cycles. A settle of
