@@ -34,7 +34,8 @@ walker/stretch.hex
     Four 32-bit lines that locate the header-bound stretch: the index of its
     first beat in beats.hex, the beats of one repeat, the messages of one
     repeat and the number of repeats. The repeats follow one another without
-    idle cycles, and every repeat has the same lengths and item layout.
+    idle cycles, and every repeat has the same lengths and item layout. Four
+    more lines in the same order locate the stretch of cut messages.
 
 ahb/phase_writes.hex
     Register writes tied to phases, one 64-bit line each: {phase[15:0],
@@ -396,6 +397,7 @@ class Case:
         self.sustained = False
         self.sweep = []
         self.stretch = None
+        self.cut_stretch = None
         self.phase_writes = []
 
     def write(self, address, data):
@@ -1240,6 +1242,10 @@ def walker():
     # header-bound stretch in a phase of its own
     case.phase(0, case.phases[0].timestamp)
     case.stretch = header_bound_stretch(case, flow, network.radius_accounting[0])
+
+    # the same requests with a cut message behind each, in a phase of its own
+    case.phase(0, case.phases[0].timestamp)
+    case.cut_stretch = cut_message_stretch(case, flow, network.radius_accounting[0])
     return case
 
 
@@ -1316,6 +1322,36 @@ def header_bound_stretch(case, flow, radius_flow, repeats=24):
     for transaction in transactions:
         send_answer(case, transaction)
     return Stretch(first, repeat_beats, 2, repeats)
+
+
+def cut_message_stretch(case, flow, radius_flow, repeats=12):
+    """Repeats of the header-bound requests, each followed by a message cut short in the beat of its last header.
+
+    The last item of each cut message reaches its declared length, so the walk
+    closes the message before its end beat shows that it is short."""
+    rng = case.random
+    first = len(case_beats(case))
+    avps = dense_diameter_avps()
+    attributes = dense_radius_attributes()
+    cut_diameter = diameter_message(CMD_CREDIT_CONTROL, APP_CREDIT_CONTROL, rng.getrandbits(32),
+                                    rng.getrandbits(32), [diameter_u32(AVP_RESULT_CODE, 1),
+                                                          diameter_avp(AVP_SESSION_ID, rng.randbytes(120))])[:48]
+    cut_radius = radius_message(ACCOUNTING_REQUEST, rng.randrange(256),
+                                [radius_attribute(ATTR_CLASS, b"ab"), radius_attribute(ATTR_CLASS, rng.randbytes(100))],
+                                rng.randbytes(16))[:32]
+    transactions = []
+    for _ in range(repeats):
+        diameter = diameter_pair(flow, CMD_CREDIT_CONTROL, APP_CREDIT_CONTROL, avps, [])
+        radius = radius_pair(radius_flow, ACCOUNTING_REQUEST, attributes, ACCOUNTING_RESPONSE, [])
+        send_request(case, diameter)
+        case.send(cut_diameter, flow.meta(0))
+        send_request(case, radius)
+        case.send(cut_radius, radius_flow.meta(0))
+        transactions.extend((diameter, radius))
+    repeat_beats = (len(case_beats(case)) - first) // repeats
+    for transaction in transactions:
+        send_answer(case, transaction)
+    return Stretch(first, repeat_beats, 4, repeats)
 
 
 # ---------------------------------------------------------------------------
@@ -2458,7 +2494,10 @@ def write_case(case, directory):
         write_file(directory / "updates.hex", writes + [UPDATE_END], 11)
 
     if case.stretch is not None:
-        write_file(directory / "stretch.hex", case.stretch.encode(), 8)
+        lines = case.stretch.encode()
+        if case.cut_stretch is not None:
+            lines += case.cut_stretch.encode()
+        write_file(directory / "stretch.hex", lines, 8)
 
     if case.phase_writes:
         check_toggles(case)
