@@ -962,53 +962,47 @@ module avp_tb;
     return 100.0 * real'(window_accepted[1] - window_accepted[0]) / real'(offered);
   endfunction
 
-  // Edge that took the last beat of each repeat of the stretch, and whether
+  // Edge that took the last beat of each repeat of each stretch, and whether
   // in_ready had refused it first
   localparam int MIN_MEASURED_REPEATS = 8;
 
-  longint repeat_cycle [u_case.MAX_REPEATS];
-  bit repeat_full [u_case.MAX_REPEATS];
-  bit repeat_seen [u_case.MAX_REPEATS];
+  // Cycles that a cut message costs beyond its headers
+  localparam int CUT_CYCLES = 3;
+
+  longint repeat_cycle [u_case.MAX_STRETCHES][u_case.MAX_REPEATS];
+  bit repeat_full [u_case.MAX_STRETCHES][u_case.MAX_REPEATS];
+  bit repeat_seen [u_case.MAX_STRETCHES][u_case.MAX_REPEATS];
 
   task automatic note_stretch_beat(int index);
     int offset;
     int number;
-    offset = index - u_case.stretch_first + 1;
-    if (!u_case.has_stretch || offset <= 0 || offset % u_case.stretch_beats != 0) begin
-      return;
-    end
-    number = offset / u_case.stretch_beats - 1;
-    if (number < u_case.stretch_repeats) begin
-      repeat_cycle[number] = u_ingress.cycle;
-      repeat_full[number] = (u_ingress.last_waits > 0);
-      repeat_seen[number] = 1;
+    for (int s = 0; s < u_case.stretch_count; s++) begin
+      offset = index - u_case.stretch_first[s] + 1;
+      if (offset > 0 && offset % u_case.stretch_beats[s] == 0) begin
+        number = offset / u_case.stretch_beats[s] - 1;
+        if (number < u_case.stretch_repeats[s]) begin
+          repeat_cycle[s][number] = u_ingress.cycle;
+          repeat_full[s][number] = (u_ingress.last_waits > 0);
+          repeat_seen[s][number] = 1;
+        end
+      end
     end
   endtask
 
-  task automatic walker_figure();
-    int headers;
-    int first;
-    int last;
+  // Repeats of stretch s from the first to the last whose last beat waited
+  // for in_ready, and their shortest and longest periods
+  task automatic measure_stretch(int s, string name, output int first, output int last, output longint shortest,
+                                 output longint longest, output bit measured);
     longint cycles;
-    longint shortest;
-    longint longest;
-    if (!u_case.has_stretch) begin
-      fail("the walker case has no header-bound stretch");
-      return;
-    end
-    headers = u_case.stretch_headers();
-    if (headers <= 0) begin
-      fail("the repeats of the stretch differ in beats, messages or headers");
-      return;
-    end
+    measured = 0;
     first = -1;
     last = -1;
-    for (int r = 0; r < u_case.stretch_repeats; r++) begin
-      if (!repeat_seen[r]) begin
-        fail($sformatf("repeat %0d of the stretch was not taken", r));
+    for (int r = 0; r < u_case.stretch_repeats[s]; r++) begin
+      if (!repeat_seen[s][r]) begin
+        fail($sformatf("repeat %0d of the %s was not taken", r, name));
         return;
       end
-      if (repeat_full[r]) begin
+      if (repeat_full[s][r]) begin
         if (first < 0) begin
           first = r;
         end
@@ -1016,25 +1010,84 @@ module avp_tb;
       end
     end
     if (first < 0 || last - first < MIN_MEASURED_REPEATS) begin
-      fail($sformatf("the ingress buffer was full at the end of repeats %0d to %0d only, %0d needed",
-                     first, last, MIN_MEASURED_REPEATS + 1));
+      fail($sformatf("%s: the ingress buffer was full at the end of repeats %0d to %0d only, %0d needed",
+                     name, first, last, MIN_MEASURED_REPEATS + 1));
       return;
     end
-    shortest = repeat_cycle[first + 1] - repeat_cycle[first];
+    shortest = repeat_cycle[s][first + 1] - repeat_cycle[s][first];
     longest = shortest;
     for (int r = first + 1; r <= last; r++) begin
-      if (!repeat_full[r]) begin
-        fail($sformatf("the ingress buffer was not full at the end of repeat %0d", r));
+      if (!repeat_full[s][r]) begin
+        fail($sformatf("%s: the ingress buffer was not full at the end of repeat %0d", name, r));
       end
-      cycles = repeat_cycle[r] - repeat_cycle[r - 1];
+      cycles = repeat_cycle[s][r] - repeat_cycle[s][r - 1];
       shortest = (cycles < shortest) ? cycles : shortest;
       longest = (cycles > longest) ? cycles : longest;
     end
-    cycles = repeat_cycle[last] - repeat_cycle[first];
+    measured = 1;
+  endtask
+
+  task automatic walker_figure();
+    int headers;
+    int cuts;
+    int first;
+    int last;
+    longint cycles;
+    longint shortest;
+    longint longest;
+    bit measured;
+    if (u_case.stretch_count < 1) begin
+      fail("the walker case has no header-bound stretch");
+      return;
+    end
+    headers = u_case.stretch_headers(0, cuts);
+    if (headers <= 0 || cuts != 0) begin
+      fail("the repeats of the stretch differ in beats, messages or headers");
+      return;
+    end
+    measure_stretch(0, "walker stretch", first, last, shortest, longest, measured);
+    if (!measured) begin
+      return;
+    end
+    cycles = repeat_cycle[0][last] - repeat_cycle[0][first];
     $display("walker stretch: repeats %0d to %0d of %0d, %0d beats and %0d headers a repeat, %0d to %0d cycles a repeat",
-             first, last, u_case.stretch_repeats, u_case.stretch_beats, headers, shortest, longest);
+             first, last, u_case.stretch_repeats[0], u_case.stretch_beats[0], headers, shortest, longest);
     $display("walker stretch: %0d headers in %0d cycles", (last - first) * headers, cycles);
     $display("FIGURE walker_header_rate_pct %0.2f", 100.0 * real'((last - first) * headers) / real'(cycles));
+  endtask
+
+  // Every repeat of the cut stretch must take exactly its headers plus
+  // CUT_CYCLES for each cut message, neither fewer nor more.
+  task automatic cut_stretch_check();
+    int headers;
+    int cuts;
+    int first;
+    int last;
+    int expected;
+    longint shortest;
+    longint longest;
+    bit measured;
+    if (u_case.stretch_count < 2) begin
+      fail("the walker case has no stretch of cut messages");
+      return;
+    end
+    headers = u_case.stretch_headers(1, cuts);
+    if (headers <= 0 || cuts == 0) begin
+      fail("the repeats of the cut stretch differ, or hold a malformed message that is not cut");
+      return;
+    end
+    measure_stretch(1, "cut stretch", first, last, shortest, longest, measured);
+    if (!measured) begin
+      return;
+    end
+    expected = headers + CUT_CYCLES * cuts;
+    $display("cut stretch: repeats %0d to %0d of %0d, %0d beats, %0d headers and %0d cut messages a repeat, %0d to %0d cycles a repeat, %0d expected",
+             first, last, u_case.stretch_repeats[1], u_case.stretch_beats[1], headers, cuts, shortest, longest,
+             expected);
+    if (shortest != expected || longest != expected) begin
+      fail($sformatf("cut stretch: repeats take %0d to %0d cycles, the walker must take %0d", shortest, longest,
+                     expected));
+    end
   endtask
 
   task automatic run_measured(int kind);
@@ -1077,6 +1130,7 @@ module avp_tb;
       end
       1: begin
         walker_figure();
+        cut_stretch_check();
       end
       default: begin
         longint cycles;

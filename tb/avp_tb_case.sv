@@ -28,15 +28,18 @@ module avp_tb_case;
   logic [63:0]  phase_writes [0:MAX_CONFIG-1];
   logic [31:0]  phase_counters [0:9*MAX_PHASES-1];
 
-  // header-bound stretch of the walker case, from stretch.hex
-  localparam int MAX_REPEATS = 256;
+  // Stretches of the walker case from stretch.hex, four lines each: the
+  // header-bound stretch, then the stretch of cut messages
+  localparam int MAX_REPEATS   = 256;
+  localparam int MAX_STRETCHES = 2;
 
-  logic [31:0]  stretch [0:3];
+  logic [31:0]  stretch [0:4*MAX_STRETCHES-1];
   bit has_stretch;
-  int stretch_first;
-  int stretch_beats;
-  int stretch_messages;
-  int stretch_repeats;
+  int stretch_count;
+  int stretch_first    [MAX_STRETCHES];
+  int stretch_beats    [MAX_STRETCHES];
+  int stretch_messages [MAX_STRETCHES];
+  int stretch_repeats  [MAX_STRETCHES];
 
   int beat_count;
   int record_count;
@@ -66,6 +69,7 @@ module avp_tb_case;
   // walk results
   int headers     [0:MAX_MESSAGES-1];
   bit well_formed [0:MAX_MESSAGES-1];
+  bit cut_message [0:MAX_MESSAGES-1];
   bit walked;
 
   // Diameter AVP keys seen, and those that lie before any digest AVP
@@ -166,17 +170,24 @@ module avp_tb_case;
     end
 
     has_stretch = file_exists({directory, "/stretch.hex"});
+    stretch_count = 0;
     if (has_stretch) begin
-      $readmemh({directory, "/stretch.hex"}, stretch, 0, 3);
-      stretch_first    = int'(stretch[0]);
-      stretch_beats    = int'(stretch[1]);
-      stretch_messages = int'(stretch[2]);
-      stretch_repeats  = int'(stretch[3]);
-      if (stretch_beats < 1 || stretch_repeats > MAX_REPEATS
-          || stretch_first + stretch_beats * stretch_repeats > beat_count) begin
-        fail($sformatf("stretch of %0d repeats of %0d beats from beat %0d lies outside the case",
-                       stretch_repeats, stretch_beats, stretch_first));
-        return;
+      foreach (stretch[i]) begin
+        stretch[i] = '1;
+      end
+      $readmemh({directory, "/stretch.hex"}, stretch);
+      for (int s = 0; s < MAX_STRETCHES && stretch[4 * s] !== '1; s++) begin
+        stretch_first[s]    = int'(stretch[4 * s]);
+        stretch_beats[s]    = int'(stretch[4 * s + 1]);
+        stretch_messages[s] = int'(stretch[4 * s + 2]);
+        stretch_repeats[s]  = int'(stretch[4 * s + 3]);
+        if (stretch_beats[s] < 1 || stretch_repeats[s] > MAX_REPEATS
+            || stretch_first[s] + stretch_beats[s] * stretch_repeats[s] > beat_count) begin
+          fail($sformatf("stretch %0d of %0d repeats of %0d beats from beat %0d lies outside the case",
+                         s, stretch_repeats[s], stretch_beats[s], stretch_first[s]));
+          return;
+        end
+        stretch_count++;
       end
     end
 
@@ -386,16 +397,21 @@ module avp_tb_case;
   // -------------------------------------------------------------------------
 
   // Counts the AVP, attribute and sub-attribute headers that the walk visits
-  // and stops at the first malformed rule.
-  function automatic void walk_message(int m, output int header_total, output bit good);
+  // and stops at the first malformed rule. A message shorter than its
+  // declared length is walked to that length as long as every header it
+  // visits was received. It is cut when the walk reaches the declared end and
+  // its last header starts in the end beat.
+  function automatic void walk_message(int m, output int header_total, output bit good, output bit cut);
     int received;
     int length;
     int position;
     int next;
     int depth;
     int ends [0:4];
+    int last_header;
     bit protocol;
     bit digest_seen;
+    bit short_message;
     logic [7:0] code;
     logic [31:0] avp_code;
     logic [31:0] vendor;
@@ -406,6 +422,8 @@ module avp_tb_case;
 
     header_total = 0;
     good = 0;
+    cut = 0;
+    last_header = 0;
     received = message_bytes(m);
     protocol = beats[message_first[m]][144];
 
@@ -429,9 +447,10 @@ module avp_tb_case;
     if (!protocol) begin
       // Diameter header
       length = {8'h00, byte_at(m, 1), byte_at(m, 2), byte_at(m, 3)};
-      if (byte_at(m, 0) != 8'd1 || length < 20 || length % 4 != 0 || length > 65535 || length != received) begin
+      if (byte_at(m, 0) != 8'd1 || length < 20 || length % 4 != 0 || length > 65535 || length < received) begin
         return;
       end
+      short_message = (length > received);
       ends[0] = length;
       while (position < length) begin
         avp_code = word_at(m, position);
@@ -444,17 +463,23 @@ module avp_tb_case;
           vendor = 0;
         end
         padded = (avp_length + 3) & ~3;
+        if (short_message && position + header_length > received) begin
+          return;
+        end
         header_total++;
+        last_header = position;
         if (avp_length < header_length || position + padded > ends[depth]) begin
           return;
         end
         key = {avp_code, vendor};
-        if (avp_seen.exists(key)) begin
-          avp_seen[key] = avp_seen[key] + 1;
-        end else begin
-          avp_seen[key] = 1;
+        if (!short_message) begin
+          if (avp_seen.exists(key)) begin
+            avp_seen[key] = avp_seen[key] + 1;
+          end else begin
+            avp_seen[key] = 1;
+          end
         end
-        if (!digest_seen) begin
+        if (!digest_seen && !short_message) begin
           if (avp_sensitive.exists(key)) begin
             avp_sensitive[key] = avp_sensitive[key] + 1;
           end else begin
@@ -480,15 +505,20 @@ module avp_tb_case;
       // RADIUS header
       code = byte_at(m, 0);
       length = {16'h0000, byte_at(m, 2), byte_at(m, 3)};
-      if (length < 20 || length > 4096 || length != received) begin
+      if (length < 20 || length > 4096 || length < received) begin
         return;
       end
       if (!(code inside {8'd1, 8'd4, 8'd40, 8'd43, 8'd2, 8'd3, 8'd5, 8'd11, 8'd41, 8'd42, 8'd44, 8'd45})) begin
         return;
       end
+      short_message = (length > received);
       ends[0] = length;
       while (position < length) begin
+        if (short_message && position + ((depth == 0 && byte_at(m, position) == 8'd26) ? 6 : 2) > received) begin
+          return;
+        end
         header_total++;
+        last_header = position;
         if (depth == 0) begin
           avp_length = int'(byte_at(m, position + 1));
           if (avp_length < 2 || position + avp_length > ends[0]) begin
@@ -517,60 +547,75 @@ module avp_tb_case;
         position = next;
       end
     end
+    if (short_message) begin
+      cut = (last_header / 16 == (received - 1) / 16);
+      return;
+    end
     good = 1;
   endfunction
 
   function automatic void walk_all();
     int total;
     bit good;
+    bit cut;
     if (walked) begin
       return;
     end
     avp_seen.delete();
     avp_sensitive.delete();
     for (int m = 0; m < message_count; m++) begin
-      walk_message(m, total, good);
+      walk_message(m, total, good, cut);
       headers[m] = total;
       well_formed[m] = good;
+      cut_message[m] = cut;
     end
     walked = 1;
   endfunction
 
-  // Headers of one repeat of the stretch, from the walk of each message.
-  // Every repeat must have the same beats, messages and headers, else -1.
-  function automatic int stretch_headers();
+  // Headers and cut messages of one repeat of stretch s, from the walk of
+  // each message. Every repeat must have the same beats, messages, headers
+  // and cuts, and every message must be well formed or cut, else -1.
+  function automatic int stretch_headers(int s, output int cuts);
     int first_message;
     int total;
     int count;
+    int cut_count;
     walk_all();
+    cuts = 0;
+    if (s >= stretch_count) begin
+      return -1;
+    end
     first_message = -1;
     for (int m = 0; m < message_count; m++) begin
-      if (message_first[m] == stretch_first) begin
+      if (message_first[m] == stretch_first[s]) begin
         first_message = m;
       end
     end
-    if (first_message < 0 || first_message + stretch_messages * stretch_repeats > message_count) begin
+    if (first_message < 0 || first_message + stretch_messages[s] * stretch_repeats[s] > message_count) begin
       return -1;
     end
     total = -1;
-    for (int r = 0; r < stretch_repeats; r++) begin
+    for (int r = 0; r < stretch_repeats[s]; r++) begin
       int first;
-      first = first_message + r * stretch_messages;
-      if (message_first[first] != stretch_first + r * stretch_beats
-          || message_last[first + stretch_messages - 1] != stretch_first + (r + 1) * stretch_beats - 1) begin
+      first = first_message + r * stretch_messages[s];
+      if (message_first[first] != stretch_first[s] + r * stretch_beats[s]
+          || message_last[first + stretch_messages[s] - 1] != stretch_first[s] + (r + 1) * stretch_beats[s] - 1) begin
         return -1;
       end
       count = 0;
-      for (int m = first; m < first + stretch_messages; m++) begin
-        if (!well_formed[m]) begin
+      cut_count = 0;
+      for (int m = first; m < first + stretch_messages[s]; m++) begin
+        if (!well_formed[m] && !cut_message[m]) begin
           return -1;
         end
         count += headers[m];
+        cut_count += int'(cut_message[m]);
       end
-      if (total >= 0 && count != total) begin
+      if (total >= 0 && (count != total || cut_count != cuts)) begin
         return -1;
       end
       total = count;
+      cuts = cut_count;
     end
     return total;
   endfunction
