@@ -342,6 +342,35 @@ RADIUS sub-attribute    vendor-length below 2, or an end beyond its Vendor-Speci
 An item whose header does not fit before the enclosing end always breaks one of
 these length rules, whatever the bytes beyond the end hold.
 
+6.4 Entry after a short message
+-------------------------------
+
+The walker finds the start beat of the next message from the declared length of
+the current one, one or two beats ahead of its low beat. Once that message has
+arrived, the walker enters it in the cycle in which it takes the last header, so
+a well-formed message costs one cycle for each header and none between
+messages.
+
+A message is short when its items reach its declared length but its end beat
+comes earlier. The walker then treats it like any message that it finds
+malformed. It marks the message in the first cycle after the last header in
+which the end beat is its low beat. In the next cycle it passes the end beat
+alone and writes its verdict onto it. It enters the next message from its low
+beat in the cycle after that. When the last header of the short message starts
+in the end beat, the first header of the next message is taken in the fourth
+cycle after that last header. The short message therefore costs its headers
+plus 3 cycles.
+
+These cycles serve the walker's own verdict. The walker enters in the cycle of
+the last header only at the start beat that the declared length places, and a
+short message has its next start beat elsewhere. It therefore records the
+message as malformed, marks the end beat before that beat leaves for the
+extractor, and takes the next start beat only once it has become the low beat. The drop itself does not
+need the verdict, because the header decoder has already flagged the unequal
+length on the end beat. The 3 cycles are thus the only effect of the verdict
+that is seen at the ports. With the ingress buffer full they set the period at
+which ``in_ready`` accepts the beats (section 19).
+
 =============================
 7 Match table and actions
 =============================
@@ -1034,7 +1063,7 @@ Run                Content                                                      
                    (Subscription-Id 443 with 444 and 450, 456 > 446 > 421), VSAs, a RADIUS   least 100
                    header that reads as a Diameter header, match writes to indices 16,
                    47, 48 and 63 that are ignored, then a header-bound stretch in a phase
-                   of its own
+                   of its own, and a stretch of short messages in another
 ``table``          back-to-back 20-byte messages for 10,000 cycles or more, every match      ``table_op_interval_cycles``, 2,
                    entry tried with an item of its own protocol and one of the other         and ``ingress_beat_rate_pct``
 ``collide``        same-set operations at distances 2, 4, 6 and more, retransmission,
@@ -1091,9 +1120,22 @@ one, so identical repeats are accepted at the walker's period. The testbench
 uses the repeats whose last beat had to wait for ``in_ready``, at least nine in a
 row, and counts the cycles between the edges that accept the last beats of the
 first and the last of them. ``stretch.hex`` of the case gives the first beat of
-the stretch, the beats and messages of a repeat and the number of repeats. The
+the stretch, the beats and messages of a repeat and the number of repeats, and
+four more lines in the same order give the stretch of short messages. The
 testbench counts the headers of a repeat with its own walk and fails when the
 repeats differ.
+
+The stretch of short messages holds the entry of section 6.4 to its cycle. It
+repeats the same two requests 12 times, each followed by a message cut short in
+the beat of its last header. The Diameter one declares 160 bytes and ends after
+48, in the beat that starts the Session-Id AVP that reaches byte 160. The RADIUS
+one declares 126 bytes and ends after 32, in the beat that starts the Class
+attribute that reaches byte 126. A repeat has 91 beats, 421 headers and 2 short
+messages. The testbench measures the repeats as above and fails unless every
+repeat takes exactly its headers plus the cost of section 6.4 for each short
+message, which is 427 cycles. It counts the headers of a short message with its
+own walk, which follows the declared length while every header visited lies in
+the received bytes.
 
 A separate latency bench (``tests/latency/``) looks inside the table and prints
 ``table_latency_cycles``, which must not exceed 6. The macro wrappers assert that
