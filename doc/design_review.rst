@@ -165,15 +165,15 @@ pitch to the derivation in section 17 of the specification.
 2 ``UNMATCHED_DROP`` change
 ==============================
 
-Release 1.3 adds ``CONTROL.UNMATCHED_DROP`` (AVP Slice Interface, section 7).
-The change was worked through against the specification and the interface
-alone, without the RTL or its patch, with concrete cases for the bit
-flipping while answers are in flight, a clear sweep, ``COUNTER_CLEAR`` in the
-same write, back-pressure with a full FIFO and the reset of either domain.
-Cases E-1 to E-13 are listed below with the fix that was made and the test
-that covers it. Cases marked low record rules that the text had to state. The
-``ahb`` run named below is the extended run of release 1.3 (AVP Slice
-Specification, section 19).
+``CONTROL.UNMATCHED_DROP`` (AVP Slice Interface, section 7) was added after
+the design was signed off, and the change got the same review. It was worked
+through against the specification and the interface alone, without the RTL,
+with concrete cases for the bit flipping while answers are in flight, a clear
+sweep, ``COUNTER_CLEAR`` in the same write, back-pressure with a full FIFO and
+the reset of either domain. Cases E-1 to E-13 are listed below with the fix
+that was made and the test that covers it. Cases marked low record rules that
+the text had to state. The runs and phases named below are those of the AVP
+Slice Specification, section 19.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,8 @@ Specification, section 19).
        into the way select of cycle 1 would lengthen that stage.
      - low
      - The bit adds no edge. An answer misses exactly when it writes no key,
-       so the drop joins the decision register at edge 2 in one gate behind
-       the key-write select, and the latency bench measures misses with the
-       bit at 0.
-     - latency bench on the patched RTL (4 cycles); timing of the ECO run
+       so the drop joins the decision registered at edge 2 beside the
+       key-write select, and the latency bench measures misses with the bit
+       at 0.
+     - latency bench on the RTL (4 cycles); setup of the record decision in
+       the sign-off of run R8
