@@ -342,6 +342,35 @@ RADIUS sub-attribute    vendor-length below 2, or an end beyond its Vendor-Speci
 An item whose header does not fit before the enclosing end always breaks one of
 these length rules, whatever the bytes beyond the end hold.
 
+6.4 Entry after a short message
+-------------------------------
+
+The walker finds the start beat of the next message from the declared length of
+the current one, one or two beats ahead of its low beat. Once that message has
+arrived, the walker enters it in the cycle in which it takes the last header, so
+a well-formed message costs one cycle for each header and none between
+messages.
+
+A message is short when its items reach its declared length but its end beat
+comes earlier. The walker then treats it like any message that it finds
+malformed. It marks the message in the first cycle after the last header in
+which the end beat is its low beat. In the next cycle it passes the end beat
+alone and writes its verdict onto it. It enters the next message from its low
+beat in the cycle after that. When the last header of the short message starts
+in the end beat, the first header of the next message is taken in the fourth
+cycle after that last header. The short message therefore costs its headers
+plus 3 cycles.
+
+These cycles serve the walker's own verdict. The walker enters in the cycle of
+the last header only at the start beat that the declared length places, and a
+short message has its next start beat elsewhere. It therefore records the
+message as malformed, marks the end beat before that beat leaves for the
+extractor, and takes the next start beat only once it has become the low beat. The drop itself does not
+need the verdict, because the header decoder has already flagged the unequal
+length on the end beat. The 3 cycles are thus the only effect of the verdict
+that is seen at the ports. With the ingress buffer full they set the period at
+which ``in_ready`` accepts the beats (section 19).
+
 =============================
 7 Match table and actions
 =============================
@@ -1034,7 +1063,7 @@ Run                Content                                                      
                    (Subscription-Id 443 with 444 and 450, 456 > 446 > 421), VSAs, a RADIUS   least 100
                    header that reads as a Diameter header, match writes to indices 16,
                    47, 48 and 63 that are ignored, then a header-bound stretch in a phase
-                   of its own
+                   of its own, and a stretch of short messages in another
 ``table``          back-to-back 20-byte messages for 10,000 cycles or more, every match      ``table_op_interval_cycles``, 2,
                    entry tried with an item of its own protocol and one of the other         and ``ingress_beat_rate_pct``
 ``collide``        same-set operations at distances 2, 4, 6 and more, retransmission,
@@ -1045,10 +1074,10 @@ Run                Content                                                      
 ``malformed``      every rule of section 6.3 among good messages, and a Diameter message
                    cut short behind the header of its last AVP between header-dense answers
 ``ahb``            every register, reset values, access types, unmapped addresses, wrong
-                   size, counters against the model, ``irq``, and from release 1.3
-                   ``UNMATCHED_DROP``: readback, writes at phase breaks with
-                   ``CLEAR`` and ``COUNTER_CLEAR``, and 84 writes toggling the bit in
-                   mid-traffic, some with the FIFO held nearly full
+                   size, counters against the model, ``irq``, and ``UNMATCHED_DROP``
+                   read back, written at phase breaks with ``CLEAR`` and
+                   ``COUNTER_CLEAR``, and toggled 84 times in mid-traffic, some of them
+                   with the FIFO held nearly full
 ``match_update``   repeated entry rewrites under matching traffic
 ``ageing``         timeouts by scan and by insert, four expired ways in one set during
                    back-to-back answers, a late sweep under full load
@@ -1091,40 +1120,55 @@ one, so identical repeats are accepted at the walker's period. The testbench
 uses the repeats whose last beat had to wait for ``in_ready``, at least nine in a
 row, and counts the cycles between the edges that accept the last beats of the
 first and the last of them. ``stretch.hex`` of the case gives the first beat of
-the stretch, the beats and messages of a repeat and the number of repeats. The
+the stretch, the beats and messages of a repeat and the number of repeats, and
+four more lines in the same order give the stretch of short messages. The
 testbench counts the headers of a repeat with its own walk and fails when the
 repeats differ.
+
+The stretch of short messages holds the entry of section 6.4 to its cycle. It
+repeats the same two requests 12 times, each followed by a message cut short in
+the beat of its last header. The Diameter one declares 160 bytes and ends after
+48, in the beat that starts the Session-Id AVP that reaches byte 160. The RADIUS
+one declares 126 bytes and ends after 32, in the beat that starts the Class
+attribute that reaches byte 126. A repeat has 91 beats, 421 headers and 2 short
+messages. The testbench measures the repeats as above and fails unless every
+repeat takes exactly its headers plus the cost of section 6.4 for each short
+message, which is 427 cycles. It counts the headers of a short message with its
+own walk, which follows the declared length while every header visited lies in
+the received bytes.
 
 A separate latency bench (``tests/latency/``) looks inside the table and prints
 ``table_latency_cycles``, which must not exceed 6. The macro wrappers assert that
 read and write are never enabled together.
 
 The case files of each directory are plain hex text, one item a line, and start
-with a comment line that names their generator. They are listed below.
+with a comment line that names their generator. They are listed below. Only the
+``ahb`` case has ``phase_writes.hex`` and ``drops.hex``.
 
-=================  ====================================================================================
-File               Line format
-=================  ====================================================================================
-``counts.hex``     4 lines: beats, expected records, phases, register writes
-``config.hex``     register write before traffic, {address[11:0], data[31:0]}
-``beats.hex``      176 bits: [175:168] idle cycles before the beat, [167] start, [166] end, [165] phase
-                   break, [164:160] ``in_count``, [159:128] ``in_meta``, [127:0] ``in_data``
-``phases.hex``     48 bits: [47:32] settle cycles after the timestamp is driven, [31:0] timestamp
-``records.hex``    260 bits: [259:256] class, 0 for a fixed order among class-0 records and 1 for a
-                   free order (scan timeouts), [255:0] record
-``counters.hex``   9 lines: expected counters from ``MESSAGES`` to ``RECORDS`` in address order
-=================  ====================================================================================
+====================  ====================================================================================
+File                  Line format
+====================  ====================================================================================
+``counts.hex``        4 lines: beats, expected records, phases, register writes
+``config.hex``        register write before traffic, {address[11:0], data[31:0]}
+``beats.hex``         176 bits: [175:168] idle cycles before the beat, [167] start, [166] end, [165] phase
+                      break, [164:160] ``in_count``, [159:128] ``in_meta``, [127:0] ``in_data``
+``phases.hex``        48 bits: [47:32] settle cycles after the timestamp is driven, [31:0] timestamp
+``records.hex``       260 bits: [259:256] class, 0 for a fixed order among class-0 records and 1 for a
+                      free order (scan timeouts), [255:0] record
+``counters.hex``      9 lines: expected counters from ``MESSAGES`` to ``RECORDS`` in address order
+``phase_writes.hex``  64 bits: register write tied to a phase, {phase[15:0], kind[3:0], address[11:0],
+                      data[31:0]}
+``drops.hex``         32 bits, one line for each line of ``records.hex``: [31] set for an UNMATCHED
+                      record of a phase with a kind-1 write, [30:0] index in ``beats.hex`` of the end
+                      beat of its answer
+====================  ====================================================================================
 
-From release 1.3 the ``ahb`` case adds two files. ``phase_writes.hex`` holds
-register writes tied to phases, {phase[15:0], kind[3:0], address[11:0],
-data[31:0]}. Kind 0 is written at the break into the phase, and kind 1 makes
-the testbench toggle ``CONTROL.UNMATCHED_DROP`` in mid-traffic during the
-phase. ``drops.hex`` gives for each record of such a phase that is UNMATCHED
-the index of its answer's end beat, so that the testbench can check the one
-division of the misses that interface section 10 allows. Before a write at a
-phase break and before the final counter read, the testbench waits until
-``UNMATCHED`` reads the model's count, since a dropped answer leaves no record
-to wait for.
+A write of kind 0 is made at the break into its phase. Kind 1 makes the
+testbench toggle ``CONTROL.UNMATCHED_DROP`` in mid-traffic during the phase,
+and ``drops.hex`` then lets it check the one division of the misses that the
+AVP Slice Interface, section 10, allows. Before a write at a phase break and
+before the final counter read, the testbench waits until ``UNMATCHED`` reads
+the model's count, since a dropped answer leaves no record to wait for.
 
 At a phase break the testbench waits until every expected record so far has
 arrived, drives the phase's timestamp and waits its settle cycles. A settle of
