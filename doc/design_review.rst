@@ -229,15 +229,19 @@ Slice Specification, section 19.
      - medium
      - A miss is counted at the same edge kept or dropped, and every field of a
        ``CONTROL`` write acts at the landing edge.
-     - ``ahb`` run, phase 4 (0x0000_000F written while idle). Not run with
-       the FIFO full.
+     - ``ahb`` run, phases 7 to 9 (0x0000_000D written at the break into
+       phase 8 with ``rec_ready`` held low since phase 7 and 66 records in the
+       FIFO and output buffer, then a counter clear while idle), and phase 4
+       (0x0000_000F written while idle)
    * - E-6
      - Two statements become false while the bit is 1: no message lost without
        a record (specification, section 9), and TIMEOUT then UNMATCHED when the
        scan retires a request before its answer.
      - medium
      - Both statements qualified with ``UNMATCHED_DROP``.
-     - text only; no run ages requests with the bit at 1
+     - ``ageing`` run, phases 11 and 12 (0x0000_0009 written at the break
+       into phase 11, whose 16 requests the scan retires with TIMEOUT records
+       before their answers miss without a record)
    * - E-7
      - Room is reserved before the outcome is known, so an answer that will be
        dropped waits for room, and back-pressure stalls it.
@@ -257,8 +261,9 @@ Slice Specification, section 19.
      - low
      - Every field acts at the landing edge whether or not ``CLEAR`` starts a
        sweep.
-     - not run during a sweep; ``ahb`` run, phase 6, writes 0x0000_000B
-       while idle
+     - ``ahb`` run, register checks before phase 0 (0x0000_000B written 100
+       core cycles into a sweep, one sweep only, then a scan timeout and its
+       answer dropped), and phase 6 (0x0000_000B written while idle)
    * - E-10
      - A core reset returns ``CONTROL`` to 0x0000_0001, so UNMATCHED records
        reappear after a lone core reset.
@@ -271,7 +276,10 @@ Slice Specification, section 19.
      - low
      - Covered by the existing row for ``fabric_rst_n`` during a core register
        transfer; software reads ``CONTROL`` back.
-     - not run with the bit; ``reset_fabric`` run for the transfer rule
+     - ``reset_fabric`` run, after the case traffic (12 writes of
+       0x0000_000C with the fabric reset at the request edge or one or two
+       fabric cycles after it, ``CONTROL``, counters and two misses checked
+       after each)
    * - E-12
      - A phase that ends with dropped misses leaves no record to wait for, so
        a testbench that waits for records writes the next phase's

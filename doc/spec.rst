@@ -1076,15 +1076,20 @@ Run                Content                                                      
 ``ahb``            every register, reset values, access types, unmapped addresses, wrong
                    size, counters against the model, ``irq``, and ``UNMATCHED_DROP``
                    read back, written at phase breaks with ``CLEAR`` and
-                   ``COUNTER_CLEAR``, and toggled 84 times in mid-traffic, some of them
-                   with the FIFO held nearly full
+                   ``COUNTER_CLEAR``, toggled 84 times in mid-traffic, some of them
+                   with the FIFO held nearly full, written with ``COUNTER_CLEAR`` on a
+                   full FIFO with ``rec_ready`` low (phases 7 to 9), and written with
+                   ``CLEAR`` during a clear sweep
 ``match_update``   repeated entry rewrites under matching traffic
 ``ageing``         timeouts by scan and by insert, four expired ways in one set during
-                   back-to-back answers, a late sweep under full load
+                   back-to-back answers, a late sweep under full load, requests retired
+                   by the scan with ``UNMATCHED_DROP`` at 1 whose answers then miss
+                   without a record (phases 11 and 12)
 ``reset_core``     core reset alone, in mid-traffic, first access after release, at every
                    core-cycle offset across a register handshake
 ``reset_fabric``   fabric reset alone, in mid-traffic, a write in the first cycle after
-                   release read back, a reset during a match write handshake
+                   release read back, a reset during a match write handshake, and
+                   during a ``CONTROL`` write that sets ``UNMATCHED_DROP``
 ``reset_all``      both resets at their minimum lengths, together, from a random start
                    state and at each cycle of a crossing transfer
 =================  ========================================================================  =================================
@@ -1143,7 +1148,8 @@ read and write are never enabled together.
 
 The case files of each directory are plain hex text, one item a line, and start
 with a comment line that names their generator. They are listed below. Only the
-``ahb`` case has ``phase_writes.hex`` and ``drops.hex``.
+``ahb`` and ``ageing`` cases have ``phase_writes.hex``, and only ``ahb`` has
+``drops.hex``.
 
 ====================  ====================================================================================
 File                  Line format
@@ -1169,6 +1175,14 @@ and ``drops.hex`` then lets it check the one division of the misses that the
 AVP Slice Interface, section 10, allows. Before a write at a phase break and
 before the final counter read, the testbench waits until ``UNMATCHED`` reads
 the model's count, since a dropped answer leaves no record to wait for.
+
+A write of kind 2 is held, and is made at the break into its phase. The
+testbench holds ``rec_ready`` low from the break into the phase before, whose
+last answer makes its 66th record, so the FIFO (64) and the output buffer (2)
+fill and the table starts nothing. The write is made once every operation of
+that phase has run, and the port is released when the source waits behind the
+full FIFO. ``RECORDS`` counts records taken at the port, so after a
+``COUNTER_CLEAR`` in a held write it also counts the 66 held records.
 
 At a phase break the testbench waits until every expected record so far has
 arrived, drives the phase's timestamp and waits its settle cycles. A settle of
