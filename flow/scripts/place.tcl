@@ -114,10 +114,10 @@ foreach bterm [$block getBTerms] {
 # the walker's key logic (run R4: -157.4 ps at placement, and neither a start
 # guide nor timing-driven net weights up to 10 kept it near). The stage
 # therefore places twice. The first session places freely and writes where
-# the table's cells went. The second session maps that arrangement, between
-# its 3rd and 97th percentiles, into a box beside the walker's key logic,
-# fixes it there for global placement, and frees it afterwards for repair and
-# legalisation. Both sessions start from the same guides.
+# the table's cells went. The second session spreads that arrangement evenly
+# over a box beside the walker's key logic, fixes it there for global
+# placement, and frees it afterwards for repair and legalisation. Both
+# sessions start from the same guides.
 set match_box {40.0 60.0 80.0 98.0}
 set match_seed $::env(STAGE_DIR)/match_seed.tsv
 set units [$block getDbUnitsPerMicron]
@@ -146,29 +146,59 @@ while {[gets $seed line] >= 0} {
   lappend rows [split $line \t]
 }
 close $seed
-set xs [lsort -integer [lmap row $rows {lindex $row 1}]]
-set ys [lsort -integer [lmap row $rows {lindex $row 2}]]
-set count [llength $xs]
-set x_low  [lindex $xs [expr {int($count * 0.03)}]]
-set x_high [lindex $xs [expr {int($count * 0.97)}]]
-set y_low  [lindex $ys [expr {int($count * 0.03)}]]
-set y_high [lindex $ys [expr {int($count * 0.97)}]]
-lassign $match_box box_x0 box_y0 box_x1 box_y1
-set match_cells {}
+
+# Cells that the first session's timing-driven placement added are not here
+set seeded {}
+set seeded_area 0.0
 foreach row $rows {
   lassign $row name x y
   set inst [$block findInst $name]
-  # Cells that the first session's timing-driven placement added are not here
   if {$inst eq "NULL"} {
     continue
   }
-  set fx [expr {min(1.0, max(0.0, ($x - $x_low) / double($x_high - $x_low)))}]
-  set fy [expr {min(1.0, max(0.0, ($y - $y_low) / double($y_high - $y_low)))}]
-  $inst setLocation [expr {round(($box_x0 + $fx * ($box_x1 - $box_x0 - 1.0)) * $units)}] \
-    [expr {round(($box_y0 + $fy * ($box_y1 - $box_y0 - 0.3)) * $units)}]
-  $inst setPlacementStatus FIRM
-  lappend match_cells $inst
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  lappend seeded [list $inst $x $y $area]
+  set seeded_area [expr {$seeded_area + $area}]
 }
+
+# A linear map of the seed's spread (89 x 56 um in run R8b) into the box
+# squeezed it unevenly and clamped the outer 3% onto the box's edges, so half
+# the box stayed empty and fixed cells filled the other half to up to 3.8
+# times its area, which global placement cannot relieve (runs R8a and R8b diverged).
+# The cells are therefore ranked instead: by x into columns of equal area,
+# and by y within each column, stacked in proportion to their area. Neighbours
+# stay neighbours and every part of the box is filled alike.
+lassign $match_box box_x0 box_y0 box_x1 box_y1
+set column_width 0.54
+set columns [expr {int(($box_x1 - $box_x0) / $column_width)}]
+set groups [dict create]
+set filled 0.0
+foreach cell [lsort -integer -index 1 $seeded] {
+  set column [expr {min($columns - 1, int($filled / $seeded_area * $columns))}]
+  dict lappend groups $column $cell
+  set filled [expr {$filled + [lindex $cell 3]}]
+}
+set match_cells {}
+dict for {column members} $groups {
+  set column_area 0.0
+  foreach cell $members {
+    set column_area [expr {$column_area + [lindex $cell 3]}]
+  }
+  set x [expr {$box_x0 + ($column + 0.5) * ($box_x1 - $box_x0) / $columns}]
+  set stacked 0.0
+  foreach cell [lsort -integer -index 2 $members] {
+    lassign $cell inst - - area
+    set y [expr {$box_y0 + ($stacked + $area / 2.0) / $column_area * ($box_y1 - $box_y0)}]
+    set stacked [expr {$stacked + $area}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $units - [$master getWidth] / 2.0)}] \
+      [expr {round($y * $units - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus FIRM
+    lappend match_cells $inst
+  }
+}
+
 # Timing-driven placement resizes and buffers as it goes, so a few of the
 # table's synthesis buffers are gone from the first session; they stay free
 # here. A seed that misses most of the table is an error.
@@ -178,8 +208,12 @@ if {[llength $match_cells] < 0.8 * $table_cells} {
 }
 puts "match table: [llength $match_cells] of $table_cells cells fixed in the box $match_box um"
 
+# The resizer's changes during timing-driven placement are undone here, as
+# repair follows below. Kept, they added 7% area to the south arm at 0.2
+# overflow, and the placer pushed its cells into the notch, which doubled the
+# wirelength and left a flop that legalisation could not place (run R8b).
 global_placement -skip_initial_place -timing_driven -routability_driven \
-  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 foreach inst $match_cells {
   $inst setPlacementStatus PLACED
