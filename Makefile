@@ -183,7 +183,8 @@ views: eco gds
 # ---------------------------------------------------------------------------
 
 # Every stage from the checkout to GDS, then three jobs side by side: the
-# sign-off command, the hand-off views and the project's own layout checks.
+# sign-off command, followed by the baseline figures, the hand-off views and
+# the project's own layout checks.
 # The RTL checks need no layout and run beside the flow from its start. The
 # run takes hours and runs outside CI; its figures are recorded.
 SIGNOFF_OUT   ?= build/signoff/avp_slice
@@ -191,7 +192,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?= --record
 OWN           := $(BUILD)/own
 
-.PHONY: rtl-checks layout-checks pictures
+.PHONY: rtl-checks layout-checks pictures baseline
 
 rtl-checks:
 	status=0; \
@@ -214,6 +215,21 @@ pictures: gds
 	SHAPES_DB=$(BUILD)/final.odb SHAPES_OUT=$(BUILD)/reports/units.tsv openroad -exit -no_splash flow/scripts/shapes.tcl
 	$(PYTHON) flow/scripts/unit_picture.py $(BUILD)/reports/units.tsv $(BUILD)/reports/units.png
 
+# Clock arrivals, clock transition, clock and hold cells, SLVT by unit and
+# the workload power by part, of the final database on its extracted
+# parasitics. The power comes from the sign-off run's output, so this runs
+# once the sign-off command has ended.
+BASELINE_OUT := $(BUILD)/reports/baseline.txt
+
+baseline: eco
+	@mkdir -p $(LOGS) && rm -f $(BASELINE_OUT)
+	@echo "baseline: running, log in $(LOGS)/baseline.log"
+	@$(call openroad,baseline,BASELINE_DB=$(BUILD)/final.odb BASELINE_SPEF=$(BUILD)/reports/clocks_final.spef \
+	  BASELINE_OUT=$(BASELINE_OUT)) > $(LOGS)/baseline.log 2>&1 || \
+	  { grep -v -e STA-1212 -e STA-1111 -e STA-1140 -e read_liberty $(LOGS)/baseline.log | tail -30; echo "baseline: FAILED"; exit 1; }
+	BASELINE_OUT=$(BASELINE_OUT) BASELINE_SIGNOFF=$(SIGNOFF_OUT) $(PYTHON) flow/scripts/baseline.py
+	@cat $(BASELINE_OUT)
+
 # Each job writes its log and exit status to $(OWN), and the logs are printed
 # in a fixed order once all have ended
 define background
@@ -226,14 +242,15 @@ signoff:
 	$(MAKE) --no-print-directory gds; flow=$$?; \
 	if [ $$flow = 0 ]; then \
 	  ( signoff run signoff/avp_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	    > $(OWN)/command.log 2>&1; echo $$? > $(OWN)/command.status ) & \
+	    > $(OWN)/command.log 2>&1; echo $$? > $(OWN)/command.status; \
+	    $(MAKE) --no-print-directory baseline > $(OWN)/baseline.log 2>&1; echo $$? > $(OWN)/baseline.status ) & \
 	  $(call background,views) \
 	  $(call background,layout-checks) \
 	  true; \
 	fi; \
 	wait; \
 	status=$$flow; \
-	for job in rtl-checks command views layout-checks; do \
+	for job in rtl-checks command baseline views layout-checks; do \
 	  [ -f $(OWN)/$$job.log ] || continue; \
 	  echo "=== $$job"; \
 	  cat $(OWN)/$$job.log; \
