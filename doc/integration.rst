@@ -14,15 +14,17 @@ function, ports and registers are given in the AVP Slice Specification and the A
 Slice Interface.
 
 The views are built from the final database of the flow by ``make views``
-(section 6). The figures of these notes were measured on earlier layouts of the
-block, in the runs listed below (AVP Slice Implementation Runs). Run R7 is the
-layout of release 1.3. The next layout is built from the same sources by the
-whole flow, and the figures of its closing run take their place.
+(section 6). The figures of these notes were measured in the runs listed below
+(AVP Slice Implementation Runs). Run R7 is the layout of release 1.3, the
+signed-off layout whose views are handed off. Run R8 built the merged sources
+through the whole flow but missed setup by 20.0 ps, so only its outline and
+pins, which equal R7's, are taken here. The figures of the next closing run
+take the place of the rest.
 
 =======  ==================================================  ============================
 Section  Figures                                             Measured in
 =======  ==================================================  ============================
-2        outline, abstract, pin spans and pin shapes         run R3
+2        outline, abstract, pin spans and pin shapes         run R8
 3        clock latency and skew, scan chain lengths          run R7
 5        supply strap positions                              run R5
 5        power and static drop                               run R7, as in runs R5 and R6
@@ -39,7 +41,7 @@ Section  Figures                                             Measured in
 
 The outline is an L whose north-east quarter is left to the reassembler. With the
 origin at the block's south-west corner, its corners are listed below, as read
-in run R3.
+in run R8.
 
 ================================  ===================================================================================
 Item                              Value
@@ -72,7 +74,7 @@ the L reaches the top through the OVERLAP shape of the LEF.
 ------------
 
 ``avp_slice.lef`` is written by ``flow/scripts/view_lef.tcl`` from the final
-database. Its contents are listed below, with the figures of run R3.
+database. Its contents are listed below, with the figures of run R8.
 
 =====================  ==========================================================================
 Item                   Content
@@ -104,12 +106,12 @@ reads the L itself (section 6.2).
 Every signal pin sits on the outline of the L, on the layer listed below. The
 ingress pins are on the inner vertical edge of the notch (x = 134.460 um) and
 end on it, so the reassembler reaches them from inside the notch. The positions
-of single pins are in the LEF. The spans and shapes below were read in run R3.
+of single pins are in the LEF. The spans and shapes below were read in run R8.
 
 ===========================================  ====  =====  ==========================  ==============  ==============
 Ports                                        Pins  Layer  Edge                        Span (um)       Pin shape (um)
 ===========================================  ====  =====  ==========================  ==============  ==============
-``in_*``, ``in_ready``                       169   M6     notch, inner vertical edge  y 91.2-177.3    0.256 x 0.064
+``in_*``, ``in_ready``                       169   M6     notch, inner vertical edge  y 91.2-177.3    0.256 x 0.096
 ``rec_data``, ``rec_valid``, ``rec_ready``   258   M6     west                        y 61.1-126.9    0.069 x 0.032
 ``ahb_*``, ``timestamp``, ``irq``            119   M5     south                       x 134.7-159.7   0.024 x 0.084
 ``core_clk``, ``fabric_clk``                 2     M5     south                       x 137.0-159.9   0.024 x 0.084
@@ -119,7 +121,7 @@ VDD, VSS                                     2     M9     straps over the L     
 
 The specification allows M4 as well as M6 on the vertical edges and M7 as well
 as M5 on the south edge (AVP Slice Specification, section 16.4). The pin placer
-of run R3 used M6 and M5 only. The ingress pins are three minimum widths tall,
+of run R8 used M6 and M5 only. The ingress pins are three minimum widths tall,
 because the kit's deck bars M6 shapes of an even multiple of the minimum width.
 The clock pins carry ``USE CLOCK``.
 
