@@ -64,6 +64,10 @@ foreach path $paths {
   }
 }
 puts "paths out of the flops under 25 ps: [llength $paths], cells swapped to SLVT: $swapped"
+
+# A replaced cell drops the parasitics of the nets on its pins, and the
+# flavours share one footprint, so the extracted file holds again
+read_spef $::env(STAGE_DIR)/final.spef
 puts "after the swap, into the flops:   [worst to]"
 puts "after the swap, out to other flops: [worst_outside]"
 
