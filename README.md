@@ -11,153 +11,143 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the chip integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed cells by unit, release 1.3 (run R7)](runs/r7_units.png)
+![Placed cells by unit, run R8](runs/r8_units.png)
 
-The picture shows the final database of release 1.3 (run R7, ECO stage): the
-L with its empty north-east notch for the reassembler, where the legend sits,
+The picture shows the final database of run R8, the release 1.4 build: the L
+with its empty north-east notch for the reassembler, where the legend sits,
 the fifteen macros labelled along both arms, and the standard cells coloured
-by unit. The cells added by the ECO are marked in
-[runs/r7_eco_added.png](runs/r7_eco_added.png).
+by unit, with the match table's cells fixed in their box beside the walker
+during placement. The routed layout is [runs/r8_routed.png](runs/r8_routed.png).
 
 ## Status
 
-Release 1.3 adds `CONTROL.UNMATCHED_DROP` (bit 3): while it is 1, an answer
-that misses the transaction table makes no record, and `UNMATCHED` still
-counts it ([doc/interface.rst](doc/interface.rst), sections 7, 8 and 10). The
-change is an ECO on the routed database of release 1.2: the RTL, bench and
-model reach it only as patches in `eco/`, and `eco/eco.tcl` adds 19 cells and
-routes 47 nets again, with no cell of release 1.2 moved.
+Release 1.4 merges `CONTROL.UNMATCHED_DROP` (bit 3), which release 1.3 added
+by an ECO, into the RTL, bench and model, covers the review cases E-5, E-6,
+E-9 and E-11 with bench runs, catches control mutant 106 with the walker
+run's timed stretch of short messages, and builds the block again from the
+merged sources. **Release 1.4 is not signed off.** Its one `make signoff`
+from an empty `build/` (run R8, commit b936e52, 2 hours 50 minutes on 8
+threads) ended `SIGNOFF FAIL avp_slice (not signed off): 27 passed; failed:
+slack`: setup at SS misses by 20.0 ps in the func and capture modes, on six
+endpoints of the walker's key loop. Every other sign-off check and every own
+check passed. The setup miss is listed in [signoff/pending](signoff/pending)
+as the first of up to three attempts, with its cause and the next attempts in
+[runs/runs.rst](runs/runs.rst), section 21. `signoff run --release` was not
+run. Release 1.3 (commit 9e88a3a, run R7) stays the signed-off release, and
+its views are the hand-off.
 
-Release 1.3 is **signed off**. Run R7 (runs/runs.rst, section 19) rebuilt
-release 1.2 from an empty `build/` with `make views gds` at commit 44dd80a,
-then ran `make signoff` in the same checkout moved to commit 88e58cb, which
-found every base stage's inputs unchanged, built the ECO and ran both
-sign-off configurations and the own checks. No base stage ran twice, and no
-`make signoff` was run from an empty folder in one go. The ECO configuration ended `SIGNOFF PASS avp_slice-eco: 28
-passed` (lock, antenna, rebuilt, levels, faults and record had nothing to
-judge; record wrote its figures to [runs/signoff.csv](runs/signoff.csv)), and
-release 1.2's configuration on the rebuilt database ended `SIGNOFF PASS
-avp_slice: 28 passed`, its record check meeting R6's figures. Every own
-check passed on both databases. The lock check ran apart in the main
-checkout, since it needs the locked files beside the project, and passed for
-both configurations. Release 1.2 (run R6, commit 29d5a56) stays the signed-off
-base: R7's base database is byte for byte R6's netlist and extraction.
-
-Figures below come from run R7 at commit 88e58cb (runs/runs.rst, section
-19): "R7 ECO" is the ECO's database and configuration
-(`signoff/avp_slice_eco.toml`), "R7 base" release 1.2's database rebuilt in
-the same run. Release 1.2's own figures (run R6) are in runs/runs.rst,
-section 17, and R7's base database is identical to R6's.
+Figures below come from run R8 at commit b936e52 (runs/runs.rst, section 21,
+and `runs/r8/`), unless the source names another run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 0.94 ns, WNS >= 0 | +16.8 ps in func and capture, the walker's key loop (`u_avw/u_ring` low copy to `u_avw/key_code[0]`); the new record decision ends at `u_txt/update_record` with +16.9 ps | R7 ECO sign-off; ECO stage report | closed |
-| Hold at FF (and SS, TT), all modes | >= 0 | +5.2 ps at FF, +12.2 ps at TT, +22.4 ps at SS | R7 ECO sign-off | closed |
-| Fabric clock, 500 MHz | 2.0 ns | met | R7 ECO sign-off | closed |
-| Scan shift, 100 MHz | 10 ns | setup and hold met in the shift mode | R7 ECO sign-off | closed |
-| Slew | 0.32 ns | no pin over at SS, TT or FF (worst 0.3188 ns) | R7 ECO sign-off | closed |
-| Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on all 6,884 key writes, patched RTL | `tests/latency/run.sh` with the ECO's design file, R7 | closed |
-| Ingress beat rate, sustained workload | >= 100% | 100.00% | bench, R7 ECO | closed |
-| Table operations | one every 2 cycles | 2.00 cycles | bench run table, R7 ECO | closed |
-| AVP headers over a header-bound stretch | one a cycle | 100.00 per 100 cycles | bench run walker, R7 ECO | closed |
-| `UNMATCHED_DROP` | records of missing answers dropped, every miss counted, one division per write | `ahb` run passes (84 writes in mid-traffic, writes with `CLEAR` and `COUNTER_CLEAR`); `equiv` and `rtl` prove the ECO netlist against the patched RTL | R7 ECO sign-off | closed |
-| Frozen layout | ports, pins, outline, placement of release 1.2 | 0 changes; 0 cells moved, 19 added, 1 removed (the AND2 that fed the old UNMATCHED event, listed), 77 nets rerouted | R7 ECO sign-off, frozen and goals | closed |
-| Cells | about 50,000 | 55,301 after synthesis of the patched RTL (15 macros included) | R7 ECO sign-off | closed: `MATCH_ENTRIES` = 16 |
-| Macros | 15, all 256x64 for the tables | 2 x 128x64, 12 x 256x64, 1 x 64x256; no 256x128 | R7 | closed |
-| Starting utilization over the L | 52% | 51.86% at placement (release 1.2's placement, kept) | `make check-floorplan`, R7 | closed |
-| SLVT share | <= 35% of cells | 19.3% of the final cells (11,461 of 59,503) | `scripts/check_floorplan.tcl`, R7 ECO | closed |
-| Outline | L, bounding box 3:2, NE quarter cut out | 268.920 x 179.280 um, empty notch | `scripts/check_floorplan.tcl`, R7 ECO | closed |
-| Pin edges, layers | ingress on the notch edge, records west, AHB south; M1 to M7 | all pins on their edges and layers | `scripts/check_floorplan.tcl`, R7 ECO | closed |
-| Signals on M1 to M7, power on M8 and M9 | | routing check passed | R7 ECO sign-off | closed |
-| Static IR drop | 2% per rail, 4 mW a macro | VDD 0.76%, VSS 0.67% | R7 ECO sign-off | closed |
-| Power, sustained workload | | 134.5 mW (macros at Liberty plus 4 mW each) | R7 ECO sign-off | estimate |
-| Scan | 8 chains, 7 core balanced, 1 fabric | 1,136 x 6 / 1,135 / 191; shift simulation passes on the ECO's netlist, the new flop included | `scripts/scan_shift.py`, R7 ECO | closed |
-| Control outputs after reset | none unknown | none unknown in 1,200 cycles (Icarus, four-state, patched RTL) | `scripts/four_state.py`, R7 | closed |
+| Core clock at SS, 0.63 V, 100 C, OCV | 0.94 ns, WNS >= 0 | -20.0 ps in func and capture, 6 of 17,595 endpoints, -103.5 ps in all: `u_avw/key_vendor[15]` through the match compare to `u_avw/u_ring/g_low[3].low_copy[2]` | R8 sign-off, slack | open (signoff/pending) |
+| Hold at FF (and SS, TT), all modes | >= 0 | +5.1 ps at FF, +13.4 ps at TT, +19.0 ps at SS | R8 sign-off, slack | closed |
+| Fabric clock, 500 MHz | 2.0 ns | met | R8 sign-off, slack | closed |
+| Scan shift, 100 MHz | 10 ns | setup (+101 ps at SS) and hold met in the shift mode | R8 sign-off, slack | closed |
+| Slew | 0.32 ns | no pin over at SS, TT or FF (worst 0.2913 ns) | R8 sign-off, electrical | closed |
+| Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on all 6,884 key writes of the merged RTL | `tests/latency/run.sh`, R8 | closed |
+| Ingress beat rate, sustained workload | >= 100% | 100.00% | R8 sign-off, bench | closed |
+| Table operations | one every 2 cycles | 2.00 cycles | R8 sign-off, bench run table | closed |
+| AVP headers over a header-bound stretch | one a cycle | 100.00 per 100 cycles | R8 sign-off, bench run walker | closed |
+| `UNMATCHED_DROP` | records of missing answers dropped, every miss counted, one division per write | the `ahb`, `ageing` and `reset_fabric` runs pass with the review cases E-5, E-6, E-9 and E-11 (doc/design_review.rst, section 2); `equiv` and `rtl` prove the netlist against the RTL | R8 sign-off | closed |
+| Walker entry after a short message | headers plus 3 cycles for each cut message (specification, section 6.4) | 427 cycles a repeat, held at `in_ready`; control mutant 106 caught (423) | R8 sign-off, bench and mutants | closed |
+| Mutants | every mutant caught | 30 of 30, control mutants 20 of 20 | R8 sign-off, mutants | closed |
+| Cells | about 50,000 | 55,301 after synthesis (15 macros included) | R8 sign-off | closed: `MATCH_ENTRIES` = 16 |
+| Macros | 15, all 256x64 for the tables | 2 x 128x64, 12 x 256x64, 1 x 64x256; no 256x128 | R8 sign-off, macros | closed |
+| Starting utilization over the L | 52% | 52.94% at placement | `make check-floorplan`, R8 | closed |
+| SLVT share | <= 35% of cells | 25.3% of the final cells (16,103 of 63,618) | `scripts/check_floorplan.tcl`, R8 | closed |
+| Outline | L, bounding box 3:2, NE quarter cut out | 268.920 x 179.280 um, empty notch | `scripts/check_floorplan.tcl`, R8 | closed |
+| Pin edges, layers | ingress on the notch edge, records west, AHB south; M1 to M7 | all pins on their edges and layers | `scripts/check_floorplan.tcl`, R8 | closed |
+| Signals on M1 to M7, power on M8 and M9 | | routing check passed | R8 sign-off, routing | closed |
+| DRC, LVS | no violation | drc and lvs passed | R8 sign-off | closed |
+| Static IR drop | 2% per rail, 4 mW a macro | VDD 0.74%, VSS 0.85% | R8 sign-off, ir | closed |
+| Power, sustained workload | | 135.6 mW: macros 110.7 mW (Liberty plus 4 mW each), clock network 5.6 mW, registers 9.7 mW, combinational 9.4 mW, leakage 0.2 mW | R8 sign-off, power; `make baseline` at abb01ae | estimate |
+| Scan | 8 chains, 7 core balanced, 1 fabric | 1,136 x 6 / 1,135 / 191; shift simulation passes on the final netlist | `scripts/scan_shift.py`, R8 | closed |
+| Control outputs after reset | none unknown | none unknown in 1,200 cycles (Icarus, four-state) | `scripts/four_state.py`, R8 | closed |
+
+The clock and power baseline for the next release, from `make baseline` on
+R8's final database (run at commit abb01ae, which adds only the baseline
+scripts; all stages unchanged), is in [runs/r8/baseline.txt](runs/r8/baseline.txt):
+core_clk flops arrive between 350.1 and 433.7 ps at SS and 184.1 and
+234.6 ps at FF (skew 83.6 and 50.6 ps), port flops within 31.6 ps at SS, 67
+flop and all 17 macro clock pins over 45 ps at SS, 634 clock buffers
+(124.4 um2), 20 clock gates (5.3 um2), no clock inverters, and 4,952 hold
+buffers (361.0 um2).
 
 Open items and weaknesses:
-- Control mutant 106 of the walker survives in both configurations (the mutant
-  check passes at 19 of 20), with its reason in signoff/pending.
-- The new flop joins chain 5, the nearest of the two chains one flop shorter
-  than the rest, 53.2 um from `CONTROL`, rather than the nearest chain of all,
-  because one more flop on a 1,136-flop chain would break the specification's
-  balance within one flop. The flop sits beside its scan neighbour, with a
-  buffer for its far loads.
-- Review cases not covered by a run (doc/design_review.rst, section 2): no
-  run ages requests with the bit at 1 (E-6), writes the bit during a running
-  sweep (E-9) or under a fabric reset (E-11), or writes `COUNTER_CLEAR` with
-  the bit while the FIFO is full (E-5).
-- The ECO stage counts 47 nets routed again; sign-off's frozen check counts
-  77, because the router also moved the wires of 30 neighbouring nets.
-- `rtl` rests 160 of 26,178 points on random cycles (the CRC), as for
-  release 1.2.
+- Setup at SS misses by 20.0 ps (above). The loop's next stage has +14.4 ps,
+  so the two cycles lack 5.6 ps together and no skew alone closes them; the
+  timing ECO stage stopped at -16.6 ps on estimates. Against R7 the cell
+  area grew by 5.7%, the signal wire by 18%, and hold repair placed 4,952
+  buffers (1,565 in R5). A timing study on R8's final database
+  ([runs/r8/loop_study.txt](runs/r8/loop_study.txt)) finds that 30 SLVT
+  swaps on the paths out of the five failing flops and a clock about 21 to
+  24 ps later at them would meet both sides; that and two other attempts
+  are listed in runs/runs.rst, section 21.
+- Release 1.4 is not signed off and `signoff run --release` was not run.
+- Two hand mutations of the fabric reset path pass every run: clearing the
+  whole crossing register on a fabric reset turns a cut `CONTROL` write into
+  no write, which the E-11 check accepts as one of its two outcomes, and
+  gating only the `COUNTER_CLEAR` pulse with the core's copy of the fabric
+  reset shows at no delay that the bench's clock ratio gives.
+- The specification states the walker's entry after a message cut short in
+  its last header's beat, but not the timing when an end beat arrives while
+  the walker still holds items; no bench check times that case.
+- `rtl` rests 160 of 26,178 points on random cycles (the CRC).
 - The locked IR limit adds 4 mW to each macro's Liberty power (9.9 mW taken
   for a register file), where the specification takes 4 mW a macro, and the
   grid is sized for that stricter reading.
-- The flops' clock spread at SS is 82.6 ps, and 69 flop clock pins exceed the
-  flow's own 45 ps clock slew mark at SS (worst 54.8 ps; sign-off's clocks
-  check reads 43.1 ps at TT against 60 ps).
-- The extractor's chunk logic, about 0.75 ns deep, sits in the south arm away
-  from the walker and is the closest path after the walker's loop.
-- The outline and pin figures of doc/integration.rst, section 2, come from
-  run R3; the layout is unchanged since.
-- The base ECO stage's count of nets routed again, which read 0 in R6's
-  second round, now counts the nets whose wires the repair had stripped
-  (runs/runs.rst, section 18.1); what it routes is unchanged.
+- 67 flop clock pins exceed the flow's own 45 ps clock slew mark at SS
+  (worst 58.1 ps), and the macro clock pins reach 126.9 ps.
+- Sections 3, 5, 6 and 8 of doc/integration.rst keep run R7's figures, the
+  layout of the signed-off release 1.3; section 2 is from R8.
+- CI takes about 31 minutes, not the 20 that it aims at: the flow through
+  global placement takes 30 of them, the two placement sessions alone about
+  24. The routability rounds below are the first place to look.
+- The placer's routability mode ran four congestion rounds and reverted to
+  its snapshot three times in each placement session of R8, inflating at
+  most 1.6 um2 of cells (0.01%); its final inflation was 0. It costs time
+  and gains nothing on this design, and was left as it is.
 
-## Release 1.3
+## Releases
 
-Release 1.3 is the commit that adds the release check below. Its `make signoff` is run
-R7 (runs/runs.rst, sections 18 and 19, with the figures in
-[runs/signoff.csv](runs/signoff.csv) and the reports in `runs/r7/`); its
-verdict is SIGNOFF PASS for the ECO and for release 1.2's rebuilt database.
-`signoff run signoff/avp_slice_eco.toml --release` on the same database and
-figures ended `SIGNOFF PASS avp_slice-eco: 29 passed`, with the record check
-comparing runs/signoff.csv ([runs/r7/release_eco.txt](runs/r7/release_eco.txt);
-lock was N/A there and passed in the main checkout).The hand-off views come from `make eco-views` on R7's ECO
-database, and the integration notes are [doc/integration.rst](doc/integration.rst).
+Each release is rebuilt by checking out its commit and running `make signoff`
+from an empty `build/`. Runs and their records are in
+[runs/runs.rst](runs/runs.rst), and the recorded sign-off figures in
+[runs/signoff.csv](runs/signoff.csv).
 
-## Release 1.2
+| Release | Commit | Run | Verdict | Content |
+|---|---|---|---|---|
+| 1.4 | b936e52 (build) | R8, section 21 | SIGNOFF FAIL on setup (-20.0 ps); not released | `UNMATCHED_DROP` merged into the RTL, review cases and mutant 106 covered, whole flow rebuilt |
+| 1.3 | 9e88a3a | R7, sections 18 and 19 | SIGNOFF PASS avp_slice-eco, 28 passed; `--release` PASS, 29 passed | `UNMATCHED_DROP` as an ECO on release 1.2's routed database |
+| 1.2 | 29d5a56 | R6, section 17 | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | the first signed-off layout |
+| 1.1 | e3f416b | R5, section 15 | SIGNOFF FAIL on setup (-19.7 ps); released not signed off | match table beside the walker, 10.08 um mesh |
+| 1.0 | e983647 | R4, section 13 | SIGNOFF FAIL on setup (-167.6 ps) and VDD drop (5.32%); released not signed off | first full layout |
 
-Release 1.2 is commit 29d5a56, the signed-off base of release 1.3. Its `make signoff` is run
-R6 (stage times, verdict and own checks in [runs/runs.rst](runs/runs.rst),
-section 17, and the figures in [runs/signoff.csv](runs/signoff.csv)); its
-verdict is SIGNOFF PASS. `signoff run signoff/avp_slice.toml --release` on
-the same database and figures ended `SIGNOFF PASS avp_slice: 29 passed`,
-with the record check comparing runs/signoff.csv
-([runs/r6/release.txt](runs/r6/release.txt)). The hand-off views come from `make views`
-on R6's final database. The integration notes now describe release 1.3.
-
-## Release 1.1
-
-Release 1.1 (commit e3f416b) was built from run R5 (stage times, verdict and own checks in
-[runs/runs.rst](runs/runs.rst), section 15, and the figures in
-[runs/signoff.csv](runs/signoff.csv)). Its verdict was SIGNOFF FAIL on setup alone (-19.7 ps), so it was released not signed off. Release 1.2 supersedes it. Its hand-off views
-came from `make views` on R5's final database.
-
-## Release 1.0
-
-Release 1.0 (commit e983647) was built from run R4 (section 13 of
-runs/runs.rst). It ended SIGNOFF FAIL on setup (-167.6 ps, the match table
-150 um from the walker) and on the register files' VDD drop (5.32%), and was
-released not signed off. Release 1.1 superseded it.
+Release 1.3's `make signoff` builds release 1.2 and the ECO and signs off
+both configurations; its release check is in
+[runs/r7/release_eco.txt](runs/r7/release_eco.txt) and release 1.2's in
+[runs/r6/release.txt](runs/r6/release.txt). A clean checkout of 9e88a3a
+without the locked files beside it reproduced release 1.3 from an empty
+`build/` in one go (SIGNOFF PASS for both configurations, lock not
+applicable).
 
 ## Building and testing
 
 The project needs the installed tools only: `signoff` (the sign-off command,
 which judges the design), OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7
 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and Python 3
-with pytest. `.ci/run` installs Icarus, make, patch and pytest when they are missing.
+with pytest. `.ci/run` installs Icarus, make, pytest and the KLayout module when they are missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, and for the ECO configuration its patched sources and sign-off lock, design, bench and mutants, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (about 28 minutes here at commit 8b37ddd, beside a sign-off run; all 10 steps passed) |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (31 minutes 29 seconds here at commit abb01ae, all 8 steps passed, beside a 4-thread ECO session; the placement stage took 1,475 s of it) |
 | `make report` | synthesis, floorplan, power grid, scan, global placement and reports in `build/avp_slice/` |
-| `make gds` | then the clock tree, routing, fill, the ECO stage on the routed database (two repair rounds, each routed and extracted, and a threshold flavour round) and the GDS |
+| `make gds` | then the clock tree, routing, fill, the timing ECO stage on the routed database (two repair rounds, each routed and extracted, and a threshold flavour round; the seconds of each step in `eco_times.txt`) and the GDS |
 | `make views` | the hand-off views: GDS, abstract LEF with the L, netlist and power-aware netlist, SDC of each mode, SPEF at the slow and fast corners and Liberty at SS, TT and FF, each read back by its consumer (doc/integration.rst, section 6) |
-| `make eco-source` | applies `eco/*.patch` to a copy of the RTL, bench, model and cases in `build/avp_slice_eco/src/`, regenerates the copy's cases and writes its `design.json` |
-| `make eco-layout` | synthesizes the patched RTL with the base settings (`1_synth.v` for `equiv`), then runs `eco/eco.tcl` on release 1.2's final database: new cells by query of their nets, placed with every start cell locked, changed nets routed again, extraction |
-| `make eco-gds`, `make eco-views` | the ECO's GDS and hand-off views, read back as for `make views` |
-| `make signoff` | everything to GDS and the views for release 1.2 and the ECO, then the sign-off command on both configurations side by side (the ECO's with `--record`), and the own checks on both final databases: floorplan check, scan shift simulation, four-state run, latency bench, and the pictures (in run R7 on 8 threads, about 2 hours 20 minutes for the base stages and 1 hour for the ECO stages, both sign-off runs and the own checks) |
+| `make signoff` | everything to GDS, with the RTL checks (four-state run, latency bench) beside the flow; then the sign-off command with `--record` followed by `make baseline`, the hand-off views, and the layout checks (floorplan and scan check on the placed and final databases, scan shift simulation, pictures) side by side; prints every log in order and fails if any job fails (run R8 on 8 threads: 2 hours 50 minutes, of which 25 minutes after GDS) |
+| `make baseline` | clock arrivals and skew, clock transitions over 45 ps, clock and hold cells, SLVT by unit, and the workload power by part, from the final database and the sign-off run's power output, in `build/avp_slice/reports/baseline.txt` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 scripts/scan_shift.py DB` | shifts patterns through every scan chain of a database's netlist in Icarus |
 | `python3 scripts/four_state.py [--design FILE]` | the RTL in Icarus after both resets; no control output may be unknown |
@@ -178,7 +168,6 @@ when the content of its inputs changes.
 | `tests/cases/` | generated bench cases; `tests/latency/` the table latency bench |
 | `flow/` | constraints by mode, ORFS settings and the flow's own Tcl stages |
 | `scripts/` | the floorplan and scan check, the scan shift simulation and the four-state run |
-| `eco/` | release 1.3's RTL, bench and model patches, the script that applies them, and the ECO's layout script |
-| `signoff/` | sign-off configurations of release 1.2 and of the ECO, locked limits and pending items |
+| `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records and layout pictures |
