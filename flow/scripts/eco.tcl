@@ -74,52 +74,57 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Sign-off extracts the wires again and times a typical corner too, and the
-# rerouted nets keep only estimates here, so slew and capacitance are
-# repaired to 90% of the Liberty limits
-repair_design -slew_margin 10 -cap_margin 10
-report_figures [eco_label "design"]
+# The third round skews the walker's key loop instead of repairing
+if {$round == 3} {
+  source flow/scripts/eco_loop.tcl
+} else {
+  # Sign-off extracts the wires again and times a typical corner too, and the
+  # rerouted nets keep only estimates here, so slew and capacitance are
+  # repaired to 90% of the Liberty limits
+  repair_design -slew_margin 10 -cap_margin 10
+  report_figures [eco_label "design"]
 
-# A net with many loads is timed far too fast on placement estimates, and a
-# changed driver or load routes the whole net again (a resized load on the
-# 104 loads of u_avw/u_descend_shift/net28051 left a repair at -23.0 ps on
-# estimates and -43.8 ps after the route). The setup repair keeps off every cell on such nets and only swaps
-# and sizes cells, because a buffer or clone that takes over a held cell's
-# pin stops it (ODB-0370). Slew and hold repair may still buffer these nets.
-set held {}
-set held_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-    continue
-  }
-  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$terms <= 51} {
-    continue
-  }
-  incr held_nets
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
+  # A net with many loads is timed far too fast on placement estimates, and a
+  # changed driver or load routes the whole net again (a resized load on the
+  # 104 loads of u_avw/u_descend_shift/net28051 left a repair at -23.0 ps on
+  # estimates and -43.8 ps after the route). The setup repair keeps off every cell on such nets and only swaps
+  # and sizes cells, because a buffer or clone that takes over a held cell's
+  # pin stops it (ODB-0370). Slew and hold repair may still buffer these nets.
+  set held {}
+  set held_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$terms <= 51} {
+      continue
+    }
+    incr held_nets
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
     }
   }
-}
-puts "setup repair keeps off $held_nets nets of more than 50 loads, [llength $held] cells"
+  puts "setup repair keeps off $held_nets nets of more than 50 loads, [llength $held] cells"
 
-# Removing a buffer merges two routed nets, which the incremental global
-# router cannot join on a detailed-routed database (GRT-0703), so the search
-# only swaps and sizes, and is bounded. The nets that it changes are timed on
-# estimates until they are routed again, and R5's repair to +0.3 ps came back
-# at -19.7 ps once routed, so setup is repaired to a margin of 20 ps. The
-# second round starts from the first one's extraction, where most nets carry
-# their routed values.
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning \
-  -repair_tns 100 -max_iterations 300 -setup_margin 20
-foreach object $held {
-  $object setDoNotTouch 0
+  # Removing a buffer merges two routed nets, which the incremental global
+  # router cannot join on a detailed-routed database (GRT-0703), so the search
+  # only swaps and sizes, and is bounded. The nets that it changes are timed on
+  # estimates until they are routed again, and R5's repair to +0.3 ps came back
+  # at -19.7 ps once routed, so setup is repaired to a margin of 20 ps. The
+  # second round starts from the first one's extraction, where most nets carry
+  # their routed values.
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+    -repair_tns 100 -max_iterations 300 -setup_margin 20
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  report_figures [eco_label "setup"]
 }
-report_figures [eco_label "setup"]
 
 # Hold in each mode at both corners, since the scan input misses at the slow
 # corner too. The tree stage left 12 ps of margin, and this one covers the

@@ -83,8 +83,14 @@ Open items and weaknesses:
   buffers (1,565 in R5). A timing study on R8's final database
   ([runs/r8/loop_study.txt](runs/r8/loop_study.txt)) finds that 30 SLVT
   swaps on the paths out of the five failing flops and a clock about 21 to
-  24 ps later at them would meet both sides; that and two other attempts
-  are listed in runs/runs.rst, section 21.
+  24 ps later at them would meet both sides. A trial of that as a third
+  round of the timing ECO stage on a copy of R8's database (R8E,
+  `flow/scripts/eco_loop.tcl`, not yet run by `make`) reached -13.8 ps
+  routed and extracted: its set of flops left out `low_pointer[2]`, the
+  sixth failing endpoint, and four `key_code` paths out of the delayed flops
+  fell to -0.3 to -1.7 ps. The sign-off command was not run on the trial.
+  That and two other attempts are listed in runs/runs.rst, sections 21 and
+  21.1.
 - Release 1.4 is not signed off and `signoff run --release` was not run.
 - Two hand mutations of the fabric reset path pass every run: clearing the
   whole crossing register on a fabric reset turns a cut `CONTROL` write into
