@@ -132,3 +132,25 @@ proc unwired_nets {block} {
   }
   return $names
 }
+
+# The RVT and LVT logic cells on some paths take their SLVT twins, which
+# share their footprint. Returns the number of cells swapped.
+proc swap_paths_to_slvt {paths} {
+  set seen [dict create]
+  set swapped 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst eq "NULL" || [dict exists $seen [get_full_name $inst]]} {
+        continue
+      }
+      dict set seen [get_full_name $inst] 1
+      set master [get_property $inst ref_name]
+      if {[regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base] && ![regexp {^(DFF|SDF|ICG)} $master]} {
+        replace_cell $inst ${base}_ASAP7_75t_SL
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}

@@ -37,28 +37,12 @@ proc annotate_extracted {} {
 puts [format "loop before: into %.1f ps, out %.1f ps" [loop_slack to] [loop_slack from]]
 
 # Flavour swaps on the paths out of the flops
-set swapped 0
-set seen [dict create]
-foreach path [find_timing_paths -from $loop_flops -corner slow -path_delay max \
-  -group_path_count 400 -endpoint_path_count 1 -slack_max 25] {
-  foreach point [get_property $path points] {
-    set inst [[get_property $point pin] instance]
-    if {$inst eq "NULL" || [dict exists $seen [get_full_name $inst]]} {
-      continue
-    }
-    dict set seen [get_full_name $inst] 1
-    set master [get_property $inst ref_name]
-    if {[regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base] && ![regexp {^(DFF|SDF|ICG)} $master]} {
-      replace_cell $inst ${base}_ASAP7_75t_SL
-      incr swapped
-    }
-  }
-}
+set swapped [swap_paths_to_slvt [find_timing_paths -from $loop_flops -corner slow -path_delay max \
+  -group_path_count 400 -endpoint_path_count 1 -slack_max 25]]
 annotate_extracted
 puts [format "loop after %d swaps: into %.1f ps, out %.1f ps" $swapped [loop_slack to] [loop_slack from]]
 
 # One delay buffer at each flop's clock pin, placed on the flop
-set units [$block getDbUnitsPerMicron]
 set delays {}
 set index 0
 foreach flop $loop_flops {

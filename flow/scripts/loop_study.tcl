@@ -10,6 +10,7 @@
 # database is not written.
 
 source flow/scripts/load.tcl
+source flow/scripts/eco_common.tcl
 load_stage $::env(STAGE_DIR)/final.odb
 read_spef $::env(STAGE_DIR)/final.spef
 set_propagated_clock [all_clocks]
@@ -47,22 +48,7 @@ puts "as routed, out to other flops: [worst_outside]"
 # ---------------------------------------------------------------------------
 
 set paths [find_timing_paths -from $flops -corner slow -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 25]
-set seen [dict create]
-set swapped 0
-foreach path $paths {
-  foreach point [get_property $path points] {
-    set inst [[get_property $point pin] instance]
-    if {$inst eq "NULL" || [dict exists $seen [get_full_name $inst]]} {
-      continue
-    }
-    dict set seen [get_full_name $inst] 1
-    set master [get_property $inst ref_name]
-    if {[regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base] && ![regexp {^(DFF|SDF|ICG)} $master]} {
-      replace_cell $inst ${base}_ASAP7_75t_SL
-      incr swapped
-    }
-  }
-}
+set swapped [swap_paths_to_slvt $paths]
 puts "paths out of the flops under 25 ps: [llength $paths], cells swapped to SLVT: $swapped"
 
 # A replaced cell drops the parasitics of the nets on its pins, and the
