@@ -82,8 +82,8 @@ Open items and weaknesses:
   area grew by 5.7%, the signal wire by 18%, and hold repair placed 4,952
   buffers (1,565 in R5). A timing study on R8's final database
   ([runs/r8/loop_study.txt](runs/r8/loop_study.txt)) finds that 30 SLVT
-  swaps on the paths out of the five failing flops and a clock about 21 to
-  24 ps later at them would meet both sides. A trial of that as a third
+  swaps on the paths out of the five worst failing flops and a clock about
+  21 to 24 ps later at them would meet both sides for those five. A trial of that as a third
   round of the timing ECO stage on a copy of R8's database (R8E,
   `flow/scripts/eco_loop.tcl`, not yet run by `make`) reached -13.8 ps
   routed and extracted: its set of flops left out `low_pointer[2]`, the
