@@ -109,8 +109,8 @@ Open items and weaknesses:
 - Sections 3, 5, 6 and 8 of doc/integration.rst keep run R7's figures, the
   layout of the signed-off release 1.3; section 2 is from R8.
 - CI takes about 31 minutes, not the 20 that it aims at: the flow through
-  global placement takes 30 of them, the two placement sessions alone about
-  24. The routability rounds below are the first place to look.
+  global placement takes about 29 of them, the two placement sessions alone
+  about 24. The routability rounds below are the first place to look.
 - The placer's routability mode ran four congestion rounds and reverted to
   its snapshot three times in each placement session of R8, inflating at
   most 1.6 um2 of cells (0.01%); its final inflation was 0. It costs time
@@ -148,7 +148,7 @@ with pytest. `.ci/run` installs Icarus, make, pytest and the KLayout module when
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (31 minutes 29 seconds here at commit abb01ae, all 8 steps passed, beside a 4-thread ECO session; the placement stage took 1,475 s of it) |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (30 minutes 42 seconds here at commit 96f1288, all 8 steps passed, partly beside a 4-thread ECO session; 31 minutes 29 seconds at abb01ae) |
 | `make report` | synthesis, floorplan, power grid, scan, global placement and reports in `build/avp_slice/` |
 | `make gds` | then the clock tree, routing, fill, the timing ECO stage on the routed database (two repair rounds, each routed and extracted, and a threshold flavour round; the seconds of each step in `eco_times.txt`) and the GDS |
 | `make views` | the hand-off views: GDS, abstract LEF with the L, netlist and power-aware netlist, SDC of each mode, SPEF at the slow and fast corners and Liberty at SS, TT and FF, each read back by its consumer (doc/integration.rst, section 6) |
