@@ -113,13 +113,15 @@ route: cts
 # Slew, setup and hold repair on the routed database, then routing of the
 # changed nets, in two rounds: the second starts from the first one's
 # extraction. Extraction runs in a session of its own, because it drops the
-# router's patches from the wires that it reads. A last session swaps the
-# threshold flavour of cells on the paths that still miss by less than 10 ps,
-# on the extracted parasitics, which changes no wire.
+# router's patches from the wires that it reads. A third round gives the
+# flops that still miss setup a delayed clock (eco_loop.tcl), and a last
+# session swaps the threshold flavour of cells on the paths that still miss
+# by less than 10 ps, on the extracted parasitics, which changes no wire.
 eco: route
-	$(call stage,eco,$(BUILD)/6_route.odb $(SETTINGS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_flavour.tcl flow/scripts/clock_report.tcl,$(BUILD)/final.odb,\
+	$(call stage,eco,$(BUILD)/6_route.odb $(SETTINGS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_loop.tcl flow/scripts/eco_flavour.tcl flow/scripts/clock_report.tcl,$(BUILD)/final.odb,\
 	  $(call openroad,extract,EXTRACT_STAGE=6_route) && $(call openroad,eco) && \
-	  $(call openroad,eco,ECO_ROUND=2 RUN_LOG_NAME_STEM=eco_2) && $(call openroad,eco_flavour) && \
+	  $(call openroad,eco,ECO_ROUND=2 RUN_LOG_NAME_STEM=eco_2) && \
+	  $(call openroad,eco,ECO_ROUND=3 RUN_LOG_NAME_STEM=eco_3) && $(call openroad,eco_flavour) && \
 	  $(call openroad,clock_report,CLOCK_REPORT_STAGE=final))
 	@cat $(BUILD)/reports/eco.txt
 	@head -1 $(BUILD)/reports/eco_flavour.txt

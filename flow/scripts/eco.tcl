@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 source flow/scripts/load.tcl
 
 # The first round starts from the routed database and its extraction, the
-# second from the first round's result and its extraction
+# second and third from the previous round's result and its extraction
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$round == 1} {
   set input 6_route
@@ -74,9 +74,14 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The third round skews the walker's key loop instead of repairing
+# The third round gives the flops that still miss setup a later clock
+# instead of repairing; with none under 0 ps it leaves final.odb as it is
 if {$round == 3} {
   source flow/scripts/eco_loop.tcl
+  if {!$loop_changed} {
+    puts "round 3: no flop misses setup, final.odb kept"
+    exit
+  }
 } else {
   # Sign-off extracts the wires again and times a typical corner too, and the
   # rerouted nets keep only estimates here, so slew and capacitance are

@@ -1,87 +1,146 @@
 # ---------------------------------------------------------------------------
-# eco_loop.tcl  useful skew at the walker's key loop flops
+# eco_loop.tcl  useful skew at the flops that still miss setup
 # ---------------------------------------------------------------------------
 
 # Sourced by eco.tcl in its third round, in place of its slew and setup
-# repair. The walker's key loop misses setup into the ring's low_copy[2] and
-# low_pointer[3] flops, while the loop's next stage, out of those flops, has
-# slack (run R8: -20.0 and +14.4 ps). The cells on the paths out of the flops
-# with less than 25 ps take their SL twins, which share their footprint, and
-# each flop's clock pin then gets a delay buffer whose delay balances the two
-# sides. Hold repair follows in eco.tcl, which the later clock at the flops'
-# scan inputs needs.
+# repair. After two rounds of repair the walker's key loop still misses setup
+# into six flops of the ring (run R8: -20.0 ps into low_copy[2] of each of the
+# four low copies, low_pointer[3] and low_pointer[2]), while the paths out of
+# those flops have slack (+14.4 ps). The step takes the flops that miss setup
+# at the slow corner from the timer, swaps the cells on the paths into them
+# and out of them to their SL twins, which share their footprint, and gives
+# each flop's clock pin a delay buffer, chosen for each flop among five
+# masters so that the smaller of its two slacks is largest. Hold repair
+# follows in eco.tcl, which the later clock at the flops' scan inputs needs.
+# With no flop under 0 ps the step changes nothing and sets loop_changed to 0.
 
-set loop_flops [get_cells {u_avw/u_ring/g_low*low_copy[2]* u_avw/u_ring/low_pointer[3]*}]
-if {[llength $loop_flops] != 5} {
-  error "expected 5 loop flops, found [llength $loop_flops]"
-}
-
-proc loop_slack {direction} {
-  set paths [find_timing_paths -$direction $::loop_flops -corner slow -path_delay max \
-    -group_path_count 200 -endpoint_path_count 1]
-  foreach path $paths {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    if {$direction eq "from" && [regexp {low_copy\[2\]|low_pointer\[3\]} $endpoint]} {
-      continue
-    }
-    return [get_property $path slack]
-  }
-  error "no path $direction the loop flops"
-}
+# Paths out of the flops are swapped up to this slack, in ps, so that the
+# clock delay can move slack from them to the paths into the flops. On run
+# R8's database the estimates gave +1.9 ps out of the flops and the route
+# ended at -1.7 ps on four of those paths with a 25 ps bound (trial R8E).
+set loop_out_bound 40.0
+set loop_masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 proc annotate_extracted {} {
   read_spef -corner slow $::env(STAGE_DIR)/$::input.spef
   read_spef -corner fast $::env(STAGE_DIR)/$::input.spef
 }
 
-puts [format "loop before: into %.1f ps, out %.1f ps" [loop_slack to] [loop_slack from]]
+# Flops with a setup path under 0 ps at the slow corner in func mode. Only
+# flops whose clock pin CLK is driven by the tree qualify; any other failing
+# endpoint is named and left to the sign-off.
+set loop_flops {}
+set loop_names [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  set cell [get_cells -quiet -of_objects $pin]
+  set master [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]
+  if {![regexp {^(DFF|SDF)} $master] || [get_pins -quiet -of_objects $cell -filter "name==CLK"] eq ""} {
+    puts [format "loop: endpoint %s at %.1f ps is not a flop, left as it is" [get_full_name $pin] [get_property $path slack]]
+    continue
+  }
+  set name [get_full_name $cell]
+  if {![dict exists $loop_names $name]} {
+    dict set loop_names $name 1
+    lappend loop_flops $cell
+  }
+}
+puts "loop: [llength $loop_flops] flops miss setup: [join [dict keys $loop_names] {, }]"
+set loop_changed [expr {[llength $loop_flops] > 0}]
 
-# Flavour swaps on the paths out of the flops
-set swapped [swap_paths_to_slvt [find_timing_paths -from $loop_flops -corner slow -path_delay max \
-  -group_path_count 400 -endpoint_path_count 1 -slack_max 25]]
-annotate_extracted
-puts [format "loop after %d swaps: into %.1f ps, out %.1f ps" $swapped [loop_slack to] [loop_slack from]]
-
-# One delay buffer at each flop's clock pin, placed on the flop
-set delays {}
-set index 0
-foreach flop $loop_flops {
-  set inst [sta::sta_to_db_inst $flop]
-  set clock_pin [$inst findITerm CLK]
-  set clock_net [$clock_pin getNet]
-  set net [odb::dbNet_create $block loop_delay_net_$index]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] loop_delay_$index]
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  $clock_pin disconnect
-  $clock_pin connect $net
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend delays $buffer
-  incr index
+# Worst slack into one flop, and out of it to flops outside the set
+proc slack_into {flop} {
+  set path [lindex [find_timing_paths -to $flop -corner slow -path_delay max -group_path_count 1] 0]
+  return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+}
+proc slack_out {flop} {
+  foreach path [find_timing_paths -from $flop -corner slow -path_delay max -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne "" && [dict exists $::loop_names [get_full_name $cell]]} {
+      continue
+    }
+    return [get_property $path slack]
+  }
+  return 1e6
+}
+proc report_loop {label} {
+  set into 1e6
+  set out 1e6
+  foreach flop $::loop_flops {
+    set into [expr {min($into, [slack_into $flop])}]
+    set out [expr {min($out, [slack_out $flop])}]
+  }
+  puts [format "loop %s: into %.1f ps, out %.1f ps, setup WNS %.1f ps" $label $into $out \
+    [worst_slack -max -corner slow]]
 }
 
-# The buffer whose delay leaves the larger of the two worst slacks is kept
-set best ""
-foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
-  foreach buffer $delays {
-    replace_cell [get_cells [$buffer getName]] $master
+if {$loop_changed} {
+  report_loop "as routed"
+
+  # Flavour swaps on the paths into the flops that miss, and on the paths
+  # out of them up to the bound
+  set swapped_into [swap_paths_to_slvt [find_timing_paths -to $loop_flops -corner slow -path_delay max \
+    -group_path_count 400 -endpoint_path_count 20 -slack_max 0]]
+  set swapped_out [swap_paths_to_slvt [find_timing_paths -from $loop_flops -corner slow -path_delay max \
+    -group_path_count 400 -endpoint_path_count 1 -slack_max $loop_out_bound]]
+  annotate_extracted
+  report_loop "after $swapped_into swaps into and $swapped_out out"
+
+  # One delay buffer at each flop's clock pin, placed on the flop
+  set delays [dict create]
+  set index 0
+  foreach flop $loop_flops {
+    set inst [sta::sta_to_db_inst $flop]
+    set clock_pin [$inst findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set net [odb::dbNet_create $block loop_delay_net_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $loop_masters 0]] loop_delay_$index]
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set delays [get_full_name $flop] [$buffer getName]
+    incr index
+  }
+
+  # Each flop's two slacks with every master at all the buffers
+  set choice [dict create]
+  foreach master $loop_masters {
+    dict for {name buffer} $delays {
+      replace_cell [get_cells $buffer] $master
+    }
+    estimate_parasitics -placement
+    annotate_extracted
+    set line [format "loop with %-20s" $master]
+    foreach flop $loop_flops {
+      set name [get_full_name $flop]
+      set into [slack_into $flop]
+      set out [slack_out $flop]
+      append line [format "  %6.1f/%6.1f" $into $out]
+      if {![dict exists $choice $name] || min($into, $out) > [lindex [dict get $choice $name] 1]} {
+        dict set choice $name [list $master [expr {min($into, $out)}]]
+      }
+    }
+    puts $line
+  }
+
+  # The master that leaves the larger of its two worst slacks, for each flop
+  dict for {name buffer} $delays {
+    replace_cell [get_cells $buffer] [lindex [dict get $choice $name] 0]
   }
   estimate_parasitics -placement
   annotate_extracted
-  set into [loop_slack to]
-  set out [loop_slack from]
-  puts [format "loop with %-20s into %6.1f ps, out %6.1f ps" $master $into $out]
-  if {$best eq "" || min($into, $out) > [lindex $best 1]} {
-    set best [list $master [expr {min($into, $out)}]]
+  foreach flop $loop_flops {
+    set name [get_full_name $flop]
+    puts [format "loop kept %-20s at %-50s into %6.1f ps, out %6.1f ps" [lindex [dict get $choice $name] 0] \
+      $name [slack_into $flop] [slack_out $flop]]
   }
+  report_loop "with the delays"
 }
-foreach buffer $delays {
-  replace_cell [get_cells [$buffer getName]] [lindex $best 0]
-}
-estimate_parasitics -placement
-annotate_extracted
-puts [format "loop kept %s: into %.1f ps, out %.1f ps" [lindex $best 0] [loop_slack to] [loop_slack from]]
 report_figures [eco_label "loop"]
