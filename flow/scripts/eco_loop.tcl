@@ -9,9 +9,11 @@
 # those flops have slack (+14.4 ps). The step takes the flops that miss setup
 # at the slow corner from the timer, swaps the cells on the paths into them
 # and out of them to their SL twins, which share their footprint, and gives
-# each flop's clock pin a delay buffer, chosen for each flop among five
-# masters so that the smaller of its two slacks is largest. Hold repair
-# follows in eco.tcl, which the later clock at the flops' scan inputs needs.
+# each flop's clock pin a delay buffer, chosen for each flop among seven
+# masters so that the smaller of its two slacks is largest. The resizer then
+# sizes the cells of the paths into and out of the flops that stay under a
+# margin, and the delays are chosen again. Hold repair follows in eco.tcl,
+# which the later clock at the flops' scan inputs needs.
 # With no flop under 0 ps the step changes nothing and sets loop_changed to 0.
 
 # Paths out of the flops are swapped up to this slack, in ps, so that the
@@ -19,10 +21,20 @@
 # R8's database the estimates gave +1.9 ps out of the flops and the route
 # ended at -1.7 ps on four of those paths with a 25 ps bound (trial R8E).
 set loop_out_bound 40.0
-set loop_masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Clock delay buffers, from the shortest delay to the longest on run R8's
+# database (12.8 to 23.5 ps at the slow corner for the first five)
+set loop_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L
+  BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Slack, in ps, under which the resizer works on the paths into and out of
+# the flops once their delays are chosen. The estimates that the choice uses
+# lost 3.6 ps once routed on the paths out of the flops in trial R8E.
+set loop_margin 15.0
 
-proc annotate_extracted {} {
+proc annotate_slow {} {
   read_spef -corner slow $::env(STAGE_DIR)/$::input.spef
+}
+proc annotate_extracted {} {
+  annotate_slow
   read_spef -corner fast $::env(STAGE_DIR)/$::input.spef
 }
 
@@ -76,6 +88,41 @@ proc report_loop {label} {
     [worst_slack -max -corner slow]]
 }
 
+# Each flop's two slacks with every master at all the buffers, and for each
+# flop the master that leaves the larger of its two worst slacks. Only the
+# slow corner is timed here; eco.tcl times both after the step.
+proc choose_delays {label} {
+  set choice [dict create]
+  foreach master $::loop_masters {
+    dict for {name buffer} $::delays {
+      replace_cell [get_cells $buffer] $master
+    }
+    estimate_parasitics -placement
+    annotate_slow
+    set line [format "loop %s with %-20s" $label $master]
+    foreach flop $::loop_flops {
+      set name [get_full_name $flop]
+      set into [slack_into $flop]
+      set out [slack_out $flop]
+      append line [format "  %6.1f/%6.1f" $into $out]
+      if {![dict exists $choice $name] || min($into, $out) > [lindex [dict get $choice $name] 1]} {
+        dict set choice $name [list $master [expr {min($into, $out)}]]
+      }
+    }
+    puts $line
+  }
+  dict for {name buffer} $::delays {
+    replace_cell [get_cells $buffer] [lindex [dict get $choice $name] 0]
+  }
+  estimate_parasitics -placement
+  annotate_slow
+  foreach flop $::loop_flops {
+    set name [get_full_name $flop]
+    puts [format "loop %s kept %-20s at %-50s into %6.1f ps, out %6.1f ps" $label \
+      [lindex [dict get $choice $name] 0] $name [slack_into $flop] [slack_out $flop]]
+  }
+}
+
 if {$loop_changed} {
   report_loop "as routed"
 
@@ -109,38 +156,44 @@ if {$loop_changed} {
     incr index
   }
 
-  # Each flop's two slacks with every master at all the buffers
-  set choice [dict create]
-  foreach master $loop_masters {
-    dict for {name buffer} $delays {
-      replace_cell [get_cells $buffer] $master
-    }
-    estimate_parasitics -placement
-    annotate_extracted
-    set line [format "loop with %-20s" $master]
-    foreach flop $loop_flops {
-      set name [get_full_name $flop]
-      set into [slack_into $flop]
-      set out [slack_out $flop]
-      append line [format "  %6.1f/%6.1f" $into $out]
-      if {![dict exists $choice $name] || min($into, $out) > [lindex [dict get $choice $name] 1]} {
-        dict set choice $name [list $master [expr {min($into, $out)}]]
+  choose_delays "first choice"
+
+  # The paths that the delays leave under the margin are sized and swapped by
+  # the resizer, which may touch only the cells on the paths into and out of
+  # the flops; every other cell is held for the search and released after it
+  # (A search frees the paths of the one before, so each set is read before
+  # the next search.)
+  set loop_cells [dict create]
+  foreach {direction count} {to 20 from 5} {
+    foreach path [find_timing_paths -$direction $loop_flops -corner slow -path_delay max \
+                    -group_path_count 400 -endpoint_path_count $count -slack_max $loop_margin] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+          dict set loop_cells [[sta::sta_to_db_inst $cell] getName] 1
+        }
       }
     }
-    puts $line
   }
-
-  # The master that leaves the larger of its two worst slacks, for each flop
-  dict for {name buffer} $delays {
-    replace_cell [get_cells $buffer] [lindex [dict get $choice $name] 0]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $loop_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "loop: resizer search on [dict size $loop_cells] cells of the paths under $loop_margin ps"
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+    -repair_tns 100 -max_iterations 100 -setup_margin $loop_margin
+  foreach inst $held {
+    $inst setDoNotTouch 0
   }
   estimate_parasitics -placement
+  annotate_slow
+  report_loop "after the resizer"
+
+  choose_delays "second choice"
   annotate_extracted
-  foreach flop $loop_flops {
-    set name [get_full_name $flop]
-    puts [format "loop kept %-20s at %-50s into %6.1f ps, out %6.1f ps" [lindex [dict get $choice $name] 0] \
-      $name [slack_into $flop] [slack_out $flop]]
-  }
   report_loop "with the delays"
 }
 report_figures [eco_label "loop"]
