@@ -127,11 +127,20 @@ if {$loop_changed} {
   report_loop "as routed"
 
   # Flavour swaps on the paths into the flops that miss, and on the paths
-  # out of them up to the bound
+  # out of them up to the bound. The paths out of each flop are searched on
+  # their own: one search for the whole set takes only the worst path to each
+  # endpoint, and left RVT cells on g_low[2].low_copy[2] to left_two, which
+  # read -0.7 ps once routed in the trial with one search. A replaced cell
+  # drops its nets' parasitics, so the next search follows a new reading.
   set swapped_into [swap_paths_to_slvt [find_timing_paths -to $loop_flops -corner slow -path_delay max \
     -group_path_count 400 -endpoint_path_count 20 -slack_max 0]]
-  set swapped_out [swap_paths_to_slvt [find_timing_paths -from $loop_flops -corner slow -path_delay max \
-    -group_path_count 400 -endpoint_path_count 1 -slack_max $loop_out_bound]]
+  annotate_slow
+  set swapped_out 0
+  foreach flop $loop_flops {
+    incr swapped_out [swap_paths_to_slvt [find_timing_paths -from $flop -corner slow -path_delay max \
+      -group_path_count 400 -endpoint_path_count 1 -slack_max $loop_out_bound]]
+    annotate_slow
+  }
   annotate_extracted
   report_loop "after $swapped_into swaps into and $swapped_out out"
 
