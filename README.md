@@ -148,9 +148,9 @@ with pytest. `.ci/run` installs Icarus, make, pytest and the KLayout module when
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (30 minutes 42 seconds here at commit 96f1288, all 8 steps passed, partly beside a 4-thread ECO session; 31 minutes 29 seconds at abb01ae) |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (28 minutes 49 seconds here at commit cd42d02 in a clean clone with an empty HOME, all 8 steps passed, beside an 8-thread flow run; 30 minutes 42 seconds at 96f1288) |
 | `make report` | synthesis, floorplan, power grid, scan, global placement and reports in `build/avp_slice/` |
-| `make gds` | then the clock tree, routing, fill, the timing ECO stage on the routed database (two repair rounds, each routed and extracted, and a threshold flavour round; the seconds of each step in `eco_times.txt`) and the GDS |
+| `make gds` | then the clock tree, routing, fill, the timing ECO stage on the routed database (two repair rounds, then a round that gives the flops still missing setup a later clock, each routed and extracted, and a threshold flavour round; the seconds of each step in `eco_times.txt`) and the GDS |
 | `make views` | the hand-off views: GDS, abstract LEF with the L, netlist and power-aware netlist, SDC of each mode, SPEF at the slow and fast corners and Liberty at SS, TT and FF, each read back by its consumer (doc/integration.rst, section 6) |
 | `make signoff` | everything to GDS, with the RTL checks (four-state run, latency bench) beside the flow; then the sign-off command with `--record` followed by `make baseline`, the hand-off views, and the layout checks (floorplan and scan check on the placed and final databases, scan shift simulation, pictures) side by side; prints every log in order and fails if any job fails (run R8 on 8 threads: 2 hours 50 minutes, of which 25 minutes after GDS) |
 | `make baseline` | clock arrivals and skew, clock transitions over 45 ps, clock and hold cells, SLVT by unit, and the workload power by part, from the final database and the sign-off run's power output, in `build/avp_slice/reports/baseline.txt` |
