@@ -15,21 +15,18 @@ Slice Interface.
 
 The views are built from the final database of the flow by ``make views``
 (section 6). The figures of these notes were measured in the runs listed below
-(AVP Slice Implementation Runs). Run R7 is the layout of release 1.3, the
-signed-off layout whose views are handed off. Run R8 built the merged sources
-through the whole flow but missed setup by 20.0 ps, so only its outline and
-pins, which equal R7's, are taken here. The figures of the next closing run
-take the place of the rest.
+(AVP Slice Implementation Runs). Run R9 (build commit cd42d02) is the layout
+of release 1.4, the signed-off layout whose views are handed off.
 
 =======  ==================================================  ============================
 Section  Figures                                             Measured in
 =======  ==================================================  ============================
-2        outline, abstract, pin spans and pin shapes         run R8
-3        clock latency and skew, scan chain lengths          run R7
+2        outline, abstract, pin spans and pin shapes         run R9
+3        clock latency and skew, scan chain lengths          run R9
 5        supply strap positions                              run R5
-5        power and static drop                               run R7, as in runs R5 and R6
-6        view read-back, model against flat slack, density   run R7
-8        table latency                                       runs R4 and R7
+5        power and static drop                               run R9
+6        view read-back, model against flat slack, density   run R9
+8        table latency                                       runs R4 and R9
 =======  ==================================================  ============================
 
 ====================================
@@ -41,7 +38,7 @@ Section  Figures                                             Measured in
 
 The outline is an L whose north-east quarter is left to the reassembler. With the
 origin at the block's south-west corner, its corners are listed below, as read
-in run R8.
+in run R9.
 
 ================================  ===================================================================================
 Item                              Value
@@ -74,7 +71,7 @@ the L reaches the top through the OVERLAP shape of the LEF.
 ------------
 
 ``avp_slice.lef`` is written by ``flow/scripts/view_lef.tcl`` from the final
-database. Its contents are listed below, with the figures of run R8.
+database. Its contents are listed below, with the figures of run R9.
 
 =====================  ==========================================================================
 Item                   Content
@@ -106,7 +103,7 @@ reads the L itself (section 6.2).
 Every signal pin sits on the outline of the L, on the layer listed below. The
 ingress pins are on the inner vertical edge of the notch (x = 134.460 um) and
 end on it, so the reassembler reaches them from inside the notch. The positions
-of single pins are in the LEF. The spans and shapes below were read in run R8.
+of single pins are in the LEF. The spans and shapes below were read in run R9.
 
 ===========================================  ====  =====  ==========================  ==============  ==============
 Ports                                        Pins  Layer  Edge                        Span (um)       Pin shape (um)
@@ -121,7 +118,7 @@ VDD, VSS                                     2     M9     straps over the L     
 
 The specification allows M4 as well as M6 on the vertical edges and M7 as well
 as M5 on the south edge (AVP Slice Specification, section 16.4). The pin placer
-of run R8 used M6 and M5 only. The ingress pins are three minimum widths tall,
+of run R9 used M6 and M5 only. The ingress pins are three minimum widths tall,
 because the kit's deck bars M6 shapes of an even multiple of the minimum width.
 The clock pins carry ``USE CLOCK``.
 
@@ -152,24 +149,30 @@ Pin                Kind                         Requirement at the top
 The block's budgets count from the mean clock arrival at its port registers,
 and its Liberty views give the clock latency to those registers at each corner.
 The top balances its own registers on the ingress, record, timestamp and AHB
-paths to that latency. The tree measured in run R7 (release 1.3's layout) is
+paths to that latency. The tree measured in run R9 (release 1.4's layout) is
 listed below. The SRAM clock figures rest on typical-only views and are
 estimates.
 
-==========================  ========  =======  ========  =======
-Clock and sinks             SS mean   SS skew  FF mean   FF skew
-==========================  ========  =======  ========  =======
-``core_clk`` flops          364.2 ps  82.6 ps  191.2 ps  49.1 ps
-``core_clk`` SRAM clocks    408.2 ps  35.9 ps  215.4 ps  27.0 ps
-``fabric_clk``              180.5 ps  6.8 ps   86.1 ps   6.8 ps
-==========================  ========  =======  ========  =======
+==========================  ========  ========  ========  =======
+Clock and sinks             SS mean   SS skew   FF mean   FF skew
+==========================  ========  ========  ========  =======
+``core_clk`` flops          402.8 ps  100.3 ps  206.7 ps  48.8 ps
+``core_clk`` SRAM clocks    443.2 ps  33.7 ps   228.2 ps  22.5 ps
+``fabric_clk``              156.4 ps  10.1 ps   74.6 ps   5.7 ps
+==========================  ========  ========  ========  =======
+
+The timing ECO stage gives six flops of the walker's key loop
+(``u_avw/u_ring``, ``low_copy[2]`` of ``g_low[0]`` to ``g_low[3]``,
+``low_pointer[2]`` and ``low_pointer[3]``) a later clock through one delay
+buffer each (``loop_delay_*``). None of them is a port register. The SS skew
+of the flops was 83.6 ps in run R8, before those buffers.
 
 The only crossings between the two clocks are inside the block, and its
 constraints bound them. The top adds no exception for them.
 
 The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6
 hold the ``core_clk`` flops, balanced within one flop, and chain 7 holds the
-``fabric_clk`` flops. In run R7 chains 0 to 5 held 1,136 flops each, chain 6
+``fabric_clk`` flops. In run R9 chains 0 to 5 held 1,136 flops each, chain 6
 held 1,135 and chain 7 held 191. The scan flops have only an inverted output,
 so a chain may invert its data, and the shift simulation takes each chain's
 polarity from the netlist.
@@ -231,11 +234,11 @@ The block's static drop is signed off at 2% per rail, measured from its M9 pins,
 and designed to 1% (AVP Slice Specification, section 17). The drop of the chip's
 grid up to those pins adds to the block's own, so the top's share of the chip
 limit must hold it. The plan estimates 100 mW for one block, 60 mW of it in the
-fifteen macros. Run R7 (release 1.3's layout) measured 134.5 mW and a static
-drop of 0.76% on VDD and 0.67% on VSS, as runs R5 and R6 did. Run R4, with the
-mesh at 20.16 um, had 5.32% on VDD at the ingress register file
-``u_ing/u_low/u_macro`` (AVP Slice Specification, section 17.4). These power
-and drop figures rest on typical-only SRAM views and are estimates.
+fifteen macros. Run R9 (release 1.4's layout) measured 135.7 mW and a static
+drop of 0.74% on VDD and 0.85% on VSS. Run R4, with the mesh at 20.16 um, had
+5.32% on VDD at the ingress register file ``u_ing/u_low/u_macro`` (AVP Slice
+Specification, section 17.4). These power and drop figures rest on
+typical-only SRAM views and are estimates.
 
 ================
 6 Hand-off views
@@ -247,7 +250,7 @@ and drop figures rest on typical-only SRAM views and are estimates.
 ``make views`` writes the views below from the final database into
 ``build/avp_slice/views/``, and reads the GDS that ``make gds`` streams into
 ``build/avp_slice/``. None of them is committed. Section 6.2 gives their
-read-back in run R7 (release 1.3's layout).
+read-back in run R9 (release 1.4's layout).
 
 =============  ==================================  ==============================================================
 View           File                                Content
@@ -284,25 +287,25 @@ driver into every arc.
 
 Every view is read once by its consumer, and a view that fails to read, or
 reads with a warning, fails ``make views``. The checks and their results in
-run R7 are listed below.
+run R9 are listed below.
 
 =====================  ======================  ===========================================================================
-View                   Reader                  Result in run R7
+View                   Reader                  Result in run R9
 =====================  ======================  ===========================================================================
 LEF                    OpenROAD                one BLOCK of 268.920 x 179.280 um with 570 pins; with the OVERLAP layer
                                                declared, an L of 6 corners and 36,159.0 um2; obstructions cover 100% of
-                                               the L on M1 to M8 and 65.2% on M9; no shape in the notch; pins 169 on
-                                               the notch (M6), 258 west (M6), 141 south (M5), 13 straps each of VDD and
-                                               VSS (M9)
+                                               the L on M1 to M8 and 29.6% on M9; no shape in the notch; pins 169 on
+                                               the notch (M6), 258 west (M6), 141 south (M5), 26 straps of VDD and 27
+                                               of VSS (M9)
 Liberty, 3 corners     OpenROAD                read without a warning; 782 arcs each, every LEF signal pin present,
                                                2 arcs marked as SRAM estimates
 netlist, SPEF, SDC     OpenSTA (``sta``)       each mode at SS read without a warning; every loaded driver annotated
-                                               (208 drivers without a load, not broken down); setup +16.82 ps and TNS
-                                               0 in func and capture, as the sign-off of run R7 found, hold
-                                               +21.77 ps at SS; shift setup +291.87 ps, hold +22.47 ps
-power-aware netlist    OpenROAD                linked on the kit's LEFs; VDD and VSS reach all 59,509 standard cells,
+                                               (207 drivers without a load, not broken down); setup +4.70 ps and TNS
+                                               0 in func and capture, as the sign-off of run R9 found, hold
+                                               +18.95 ps at SS; shift setup +141.35 ps, hold +18.95 ps
+power-aware netlist    OpenROAD                linked on the kit's LEFs; VDD and VSS reach all 63,632 standard cells,
                                                and the 15 macros in the file
-GDS                    KLayout                 one top cell ``avp_slice`` of 268.920 x 179.280 um with 241 cells;
+GDS                    KLayout                 one top cell ``avp_slice`` of 268.920 x 179.280 um with 252 cells;
                                                nothing on M1 to M9 or V1 to V9 in the notch; all 570 pin labels; 15
                                                empty SRAM cells
 =====================  ======================  ===========================================================================
@@ -323,33 +326,33 @@ carries one value, without the spread between early and late that the 5%
 derates give the flat run. An input loses that spread on the clock latency and
 on its path to the port register, and an output's hold takes the
 clock-to-output of its one arc. The differences scale with the clock latency
-(about 20 ps at SS and 11 ps at FF on the ingress inputs). The margin of ``make views`` is therefore 35 ps,
+(about 22 ps at SS and 13 ps at FF on the ingress inputs). The margin of ``make views`` is therefore 35 ps,
 10% of the SS latency of ``core_clk`` in run R3 (342.6 ps), and a model that
-departs further fails the target. The differences in run R7 (model slack less
+departs further fails the target. The differences in run R9 (model slack less
 flat slack, in ps) are listed below.
 
 =====================================  =====  ===========  ===========  ===========  ===========
 Ports                                  Ports  SS setup     SS hold      FF setup     FF hold
 =====================================  =====  ===========  ===========  ===========  ===========
-``in_*`` inputs                        153    +18.1..26.8  +18.4..26.0  +11.2..15.7  +11.4..16.0
-``timestamp``                          32     +19.5..22.0  +19.9..21.5  +11.6..12.8  +11.9..13.2
-``ahb_*`` inputs, ``fabric_rst_n``     52     +12.7..33.2  +9.3..15.7   +7.3..17.4   +5.4..8.9
-``rec_ready`` (SRAM arc, estimate)     1      +31.9        +21.6        +20.0        +13.3
-``rec_data``, ``rec_valid``            257    +0.2..2.3    +15.1..22.4  +0.2..3.4    +5.7..11.2
-``in_ready``                           1      +0.6         +19.4        +0.6         +9.5
-``ahb_*`` outputs, ``irq``             35     +0.2..2.6    +8.7..12.5   +0.2..2.4    +3.0..6.0
+``in_*`` inputs                        153    +20.8..23.9  +21.1..24.2  +12.3..13.8  +12.6..14.1
+``timestamp``                          32     +20.6..25.3  +21.1..24.5  +12.6..14.6  +12.9..15.0
+``ahb_*`` inputs, ``fabric_rst_n``     52     +11.9..24.0  +9.6..13.4   +6.7..13.0   +5.4..7.9
+``rec_ready`` (SRAM arc, estimate)     1      +33.3        +23.8        +19.2        +14.1
+``rec_data``, ``rec_valid``            257    +0.2..3.9    +13.7..21.6  +0.2..5.1    +4.4..10.7
+``in_ready``                           1      +0.8         +20.6        +0.8         +10.2
+``ahb_*`` outputs, ``irq``             35     +0.2..1.3    +7.9..11.3   +0.2..1.0    +3.4..5.3
 =====================================  =====  ===========  ===========  ===========  ===========
 
-At TT the worst differences were +24.1 ps (setup, at ``rec_ready``) and +20.0
-ps (hold, at ``in_data[3]``). The widest at SS is +33.2 ps at ``ahb_haddr[3]``,
+At TT the worst differences were +24.3 ps (setup, at ``rec_ready``) and +18.8
+ps (hold, at ``timestamp[31]``). The widest at SS is +33.3 ps at ``rec_ready``,
 inside the 35 ps margin. The 15 unread inputs and ``ahb_htrans[0]`` have no arc on either
 side, and the scan ports have none in func mode. ``scan_en`` and ``test_mode``
 are held by case analysis.
 
 ``core_rst_n`` is left out. Its bound is a 0.94 ns maximum delay that ignores
 the clock latency, and the model turns it into a setup arc that counts the
-latency, so the model shows 1,198.2 ps of slack at SS where the flat run shows
-893.3 ps. The top times ``core_rst_n`` with the block's SDC, not with the
+latency, so the model shows 1,226.8 ps of slack at SS where the flat run shows
+876.8 ps. The top times ``core_rst_n`` with the block's SDC, not with the
 model. A top that times the ports on the models keeps 35 ps of margin at the
 block's ports, or times them flat on the netlist and SPEF.
 
@@ -386,8 +389,8 @@ full. For metal fill the kit offers no rules: the platform sets no
 ``FILL_CONFIG`` for the flow's ``density_fill``, and its KLayout deck has no
 density rule. The only density rule of the kit's technology LEF for the
 block's layers is on M5, 15% to 90% in 20 um windows stepped by 10 um. In the
-GDS of run R7, M5 covers 5.6% of the L, and 259 of the 283 windows that lie
-inside the L are below 15% (0.3% to 24.8%). The sign-off DRC of run R7, which
+GDS of run R9, M5 covers 7.2% of the L, and 237 of the 283 windows that lie
+inside the L are below 15% (0.3% to 33.3%). The sign-off DRC of run R9, which
 drew 98 of 486 windows, passed without fill.
 
 =============
@@ -431,10 +434,10 @@ to the key macro write that records its hit, miss or delete. The latency bench
 and compares every operation with the limit of 6 cycles, the original latency of
 the 256x128 design. It was seen to fail with the limit set to 5 in a scratch
 copy. Its results against the reference model's table run are listed below,
-from run R4 at commit 9d77a84 and from run R7 on the present RTL and cases.
+from run R4 at commit 9d77a84 and from run R9 on the present RTL and cases.
 
 ===============================  =====  =====  ========================  ========================
-Operations                       Limit  Plan   Run R4                    Run R7
+Operations                       Limit  Plan   Run R4                    Run R9
 ===============================  =====  =====  ========================  ========================
 with a key write                 6      4      6,884, 4 cycles each      6,884, 4 cycles each
 without a key write              none   none   743                       750
