@@ -29,7 +29,8 @@ merged sources. **Release 1.4 is signed off.** Its `make signoff` from an
 empty `build/` (run R9, 3 hours 27 minutes on 8 threads) ended `SIGNOFF PASS
 avp_slice: 28 passed` with every own check passing, and `signoff run
 signoff/avp_slice.toml --release` on the same database passed as well
-([runs/r9/release.txt](runs/r9/release.txt)). The run started at commit
+(`SIGNOFF PASS avp_slice: 29 passed`, the recorded figures compared,
+[runs/r9/release.txt](runs/r9/release.txt)). The run started at commit
 cd42d02; while its timing ECO stage ran, its clone was moved on to commit
 0cc1fe5, which removes the two setup rows of `signoff/pending` and changes
 only the README and `runs/` besides, so every flow input is cd42d02's and
@@ -128,7 +129,7 @@ from an empty `build/`. Runs and their records are in
 
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
-| 1.4 | 0cc1fe5 (build at cd42d02) | R9, section 22 | SIGNOFF PASS, 28 passed; `--release` PASS | `UNMATCHED_DROP` merged into the RTL, review cases and mutant 106 covered, whole flow rebuilt with a third timing ECO round; R8 at b936e52 failed on setup (-20.0 ps), section 21 |
+| 1.4 | 0cc1fe5 (build at cd42d02) | R9, section 22.1 | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | `UNMATCHED_DROP` merged into the RTL, review cases and mutant 106 covered, whole flow rebuilt with a third timing ECO round; R8 at b936e52 failed on setup (-20.0 ps), section 21 |
 | 1.3 | 9e88a3a | R7, sections 18 and 19 | SIGNOFF PASS avp_slice-eco, 28 passed; `--release` PASS, 29 passed | `UNMATCHED_DROP` as an ECO on release 1.2's routed database |
 | 1.2 | 29d5a56 | R6, section 17 | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | the first signed-off layout |
 | 1.1 | e3f416b | R5, section 15 | SIGNOFF FAIL on setup (-19.7 ps); released not signed off | match table beside the walker, 10.08 um mesh |
