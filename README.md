@@ -112,7 +112,7 @@ Open items and weaknesses:
   grid is sized for that stricter reading.
 - 67 flop clock pins exceed the flow's own 45 ps clock slew mark at SS
   (worst 58.0 ps), and the macro clock pins reach 126.9 ps.
-- CI takes about 29 minutes, not the 20 that it aims at: the flow through
+- CI takes 29 to 33 minutes, not the 20 that it aims at: the flow through
   global placement takes most of it, the two placement sessions alone
   about 24 minutes. The routability rounds below are the first place to look.
 - The placer's routability mode ran four congestion rounds and reverted to
@@ -152,7 +152,7 @@ with pytest. `.ci/run` installs Icarus, make, pytest and the KLayout module when
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (28 minutes 49 seconds here at commit cd42d02 in a clean clone with an empty HOME, all 8 steps passed, beside an 8-thread flow run; 30 minutes 42 seconds at 96f1288) |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check (in clean clones with an empty HOME, all 8 steps passed each time: 28 minutes 49 seconds at commit cd42d02 beside an 8-thread flow run, 32 minutes 38 seconds at 160d506 beside the release sign-off run) |
 | `make report` | synthesis, floorplan, power grid, scan, global placement and reports in `build/avp_slice/` |
 | `make gds` | then the clock tree, routing, fill, the timing ECO stage on the routed database (two repair rounds, then a round that gives the flops still missing setup a later clock, each routed and extracted, and a threshold flavour round; the seconds of each step in `eco_times.txt`) and the GDS |
 | `make views` | the hand-off views: GDS, abstract LEF with the L, netlist and power-aware netlist, SDC of each mode, SPEF at the slow and fast corners and Liberty at SS, TT and FF, each read back by its consumer (doc/integration.rst, section 6) |
