@@ -156,8 +156,9 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 940 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Same bound in the other direction, for the staged match entry and write data
 set_max_delay 940 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# The AHB reset reaches the core through a synchroniser. Its bound counts from
-# the fabric_clk edge, so it holds the pin's input delay plus one core period.
+# In the test modes the AHB reset pin bypasses the synchroniser of its core
+# copy and clears the core handshake directly. The bound counts from the
+# fabric_clk edge, so it holds the pin's input delay plus one core period.
 set_max_delay 1940 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
 # No hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

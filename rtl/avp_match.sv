@@ -50,8 +50,7 @@ module avp_match #(
         logic entry_write;
         logic entry_clk;
 
-        // The clock also runs in reset so that the valid bit clears
-        assign entry_write = rst | (match_we & (match_index == 6'(i)));
+        assign entry_write = match_we & (match_index == 6'(i));
 
         avp_clock_gate u_clock_gate (
             .clk       (clk),
@@ -68,8 +67,18 @@ module avp_match #(
         logic [31:0] vendor_q;
         logic        no_vendor_q;
 
+        // The valid bit runs on the free clock, so that a core reset clears
+        // it without loading the staged fields from the fabric domain.
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                valid_q <= 1'b0;
+            end
+            else if (entry_write) begin
+                valid_q <= match_ctrl[5];
+            end
+        end
+
         always_ff @(posedge entry_clk) begin
-            valid_q    <= match_ctrl[5] & ~rst;
             protocol_q <= match_ctrl[4];
             descend_q  <= match_ctrl[3];
             action_q   <= match_ctrl[2:0];

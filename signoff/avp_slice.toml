@@ -82,7 +82,7 @@ reason = "interrupt level, held by a core flop"
 scheme = "qualified"
 from   = ["u_reg.u_fabric.cross_index", "u_reg.u_fabric.cross_write", "u_reg.u_fabric.cross_wdata",
           "u_reg.u_fabric.match_code", "u_reg.u_fabric.match_vendor"]
-reason = "loaded only while request and the synchronised acknowledge are low, and held until the acknowledge has been seen. The core takes them only in the cycle that its synchronised request raises ack"
+reason = "loaded only while request and the synchronised acknowledge are low, and held until the acknowledge has been seen. The core takes them only in the cycle that its synchronised request raises ack, and a match entry in the cycle after, while they still hold"
 
 [[crossing]]
 scheme = "qualified"
