@@ -2086,6 +2086,79 @@ module avp_tb;
   // reset_core
   // -------------------------------------------------------------------------
 
+  // Only the valid bits clear in a core reset: every entry keeps its own
+  // fields, even with the staged code and vendor written during the reset.
+  task automatic entries_kept_through_core_reset();
+    logic [31:0] code [MAX_MATCH_ENTRIES];
+    logic [31:0] vendor [MAX_MATCH_ENTRIES];
+    logic [5:0] control [MAX_MATCH_ENTRIES];
+    logic [31:0] read_code;
+    logic [31:0] read_vendor;
+    logic [31:0] read_control;
+    logic [31:0] data;
+    int entries;
+    int polls;
+
+    for (int i = 0; i < MAX_MATCH_ENTRIES; i++) begin
+      code[i] = 32'hc0de_0000 + 32'h111 * 32'(i);
+      vendor[i] = 32'h0e00_0000 + 32'(i);
+      control[i] = {1'b1, i[0], i[1], 3'(i % 5)};
+      write_entry(i, code[i], vendor[i], control[i]);
+    end
+
+    // entries beyond the table read as zero
+    entries = MAX_MATCH_ENTRIES;
+    for (int i = 0; i < MAX_MATCH_ENTRIES; i++) begin
+      read_entry(i, read_code, read_vendor, read_control);
+      if (read_code === 32'h0 && read_vendor === 32'h0 && read_control === 32'h0) begin
+        entries = i;
+        break;
+      end
+      if (read_code !== code[i] || read_vendor !== vendor[i] || read_control !== entry_control_word(control[i])) begin
+        fail($sformatf("match entry %0d reads %h %h %h after its write", i, read_code, read_vendor, read_control));
+      end
+    end
+    u_ahb.write(MATCH_SELECT, 32'd6);
+
+    // a core reset of minimum length, with the staged fields written inside it
+    branch_done[40] = 0;
+    branch_done[41] = 0;
+    fork
+      begin
+        core_reset_pulse(CORE_RESET_CYCLES);
+        branch_done[40] = 1;
+      end
+      begin
+        @(negedge core_rst_n);
+        u_ahb.write(MATCH_CODE, 32'hbad0_c0de);
+        u_ahb.write(MATCH_VENDOR, 32'hbad0_0e00);
+        branch_done[41] = 1;
+      end
+    join_none
+    wait (branch_done[40] && branch_done[41]);
+    wait_core_ready("after a core reset with staged fields written");
+    polls = 0;
+    do begin
+      read_core(STATUS, data);
+      polls++;
+    end while (data[0] !== 1'b0 && polls < 100);
+    if (data[0] !== 1'b0) begin
+      fail("STATUS.CLEAR_BUSY still set after a core reset with staged fields written");
+    end
+
+    for (int i = 0; i < entries; i++) begin
+      logic [5:0] kept;
+      kept = {1'b0, control[i][4:0]};
+      read_entry(i, read_code, read_vendor, read_control);
+      if (read_code !== code[i] || read_vendor !== vendor[i] || read_control !== entry_control_word(kept)) begin
+        fail($sformatf("match entry %0d reads %h %h %h after a core reset, expected %h %h %h", i, read_code,
+                       read_vendor, read_control, code[i], vendor[i], entry_control_word(kept)));
+      end
+    end
+    $display("%0d match entries kept their fields through a core reset of %0d cycles", entries,
+             CORE_RESET_CYCLES);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     int response;
@@ -2311,6 +2384,8 @@ module avp_tb;
       end
       write_core(TIMEOUT, 32'd1234);
     end
+
+    entries_kept_through_core_reset();
 
     // the slice still works: the whole case from a clean core
     core_reset_pulse(CORE_RESET_CYCLES);
