@@ -94,8 +94,9 @@ undefined while ``rec_valid`` is 0, and unknown in simulation until the first
 record. ``rec_ready`` may change in any cycle. Record layouts are
 given in the AVP Slice Specification, section 8.4.
 
-Records leave in the order the table made them, apart from the scan's TIMEOUT
-records (section 10). The port can transfer a record every cycle while the output
+Records leave in the order the table made them, the scan's TIMEOUT records
+included, because one FIFO carries every record. Only the slot that a scan
+visit takes among the message operations is free (section 10). The port can transfer a record every cycle while the output
 buffer holds two, and one every two cycles sustained. With ``rec_ready`` held at
 0, the 64-record FIFO and the two-entry output buffer fill, the table then starts
 no operation, the ingress buffer fills and ``in_ready`` falls. No record is lost
@@ -126,7 +127,8 @@ Transfer                                                       Response
 ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0        two-cycle ERROR, no effect
 fabric register or unmapped address                            OKAY without wait states
 core register, core domain running                             OKAY after wait states, within 20 fabric cycles
-                                                               of the address phase
+                                                               of the address phase, at the clock periods of
+                                                               the AVP Slice Specification, section 2
 core register, core domain in reset at the address phase       two-cycle ERROR, no effect
 core register, core reset asserted while the transfer waits    two-cycle ERROR within 20 fabric cycles of the
                                                                address phase
@@ -140,8 +142,8 @@ read ends with OKAY.
 
 A write that ends with ERROR because of a core reset may have reached the core
 before the reset. The core reset then clears everything it could have changed,
-except the code and vendor fields of a match entry, which the reset leaves
-invalid.
+except the fields of a match entry other than valid, which hold the whole old or
+the whole new entry.
 
 ==============
 6 Register map
@@ -258,17 +260,17 @@ Counter          Event
 A miss is counted at the same edge whether its UNMATCHED record is kept or
 dropped.
 
-Once the block is idle, ``MESSAGES`` equals ``REQUESTS`` plus ``ANSWERS``. The
-counters' idle identity below holds when they were last cleared by a core reset
-or by a ``COUNTER_CLEAR`` written while the block was idle. ``RECORDS`` then
-equals the sum of ``PAIRED``, ``UNMATCHED``, ``EVICTED`` and ``TIMEOUTS`` if
-``UNMATCHED_DROP`` has been 0 since the clear, and the sum of ``PAIRED``,
-``EVICTED`` and ``TIMEOUTS`` if it has been 1 since. After a change of the bit in
-that time, ``RECORDS`` lies between the two sums.
+When the counters were last cleared by a core reset or by a ``COUNTER_CLEAR``
+written while the block was idle, the idle block has ``MESSAGES`` equal to
+``REQUESTS`` plus ``ANSWERS``, and ``RECORDS`` equal to the sum of ``PAIRED``,
+``UNMATCHED``, ``EVICTED`` and ``TIMEOUTS`` if ``UNMATCHED_DROP`` has been 0
+since the clear, and to the sum of ``PAIRED``, ``EVICTED`` and ``TIMEOUTS`` if it
+has been 1 since. After a change of the bit in that time, ``RECORDS`` lies
+between the two sums.
 
 The events set the ``INT_STATUS`` bits of section 7, and writing 1 clears them.
-``irq`` is the OR of ``INT_STATUS`` and ``INT_ENABLE`` bit by bit, synchronised
-into the fabric domain and driven from a flop. It follows a change of that value
+``irq`` is 1 while any ``INT_STATUS`` bit is 1 with its ``INT_ENABLE`` bit. It is
+synchronised into the fabric domain and driven from a flop. It follows a change of that value
 within 8 fabric cycles (16 ns).
 
 =======================
@@ -290,7 +292,9 @@ AHB, fabric registers  normal                   normal                          
                                                                                   ``ahb_hreadyout``    first cycle
                                                                                   1, OKAY
 AHB, core registers    ERROR                    ERROR or OKAY for 5 fabric        no transfer          transfer accepted in the
-                                                cycles, then normal                                    first cycle, normal wait
+                                                cycles, then normal. An access                         first cycle, normal wait
+                                                that ends with OKAY acts
+                                                normally
 ``irq``                falls within 8 fabric    follows ``INT_STATUS`` and        0                    follows within 8 fabric
                        cycles                   ``INT_ENABLE``                                         cycles
 =====================  =======================  ================================  ===================  ==========================
@@ -330,10 +334,8 @@ the testbench must accept both.
        that is not yet retired gives PAIRED if it comes first, and TIMEOUT then
        UNMATCHED if the scan comes first (TIMEOUT alone while
        ``UNMATCHED_DROP`` is 1). A request into a full set with an
-       expired way gives the same TIMEOUT record in either order.
-   * - Scan TIMEOUT records and other records
-     - The order is free. Records of message operations keep their order among
-       themselves.
+       expired way gives the same TIMEOUT record in either order. Records
+       leave in slot order, the scan's TIMEOUT records included.
    * - FIFO write and FIFO read
      - They never meet, because the FIFO is written in one cycle of each pair and
        read in the other. A record is readable in the first read cycle after its

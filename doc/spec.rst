@@ -29,7 +29,7 @@ Unit               Instance    Function                                         
 =================  ==========  ==============================================================  ======
 Ingress buffer     ``u_ing``   128 beats in two 128x64 register files, 32-entry message queue   4,000
 Header decoder     ``u_hdr``   Diameter and RADIUS headers, length checks                       3,000
-AVP walker         ``u_avw``   one header a cycle, nesting, vendor IDs, match table            18,000
+AVP walker         ``u_avw``   one short item a cycle, nesting, vendor IDs, match table        18,000
 Extractor          ``u_ext``   digest, address, command and application into the summary        6,000
 Transaction table  ``u_txt``   set hash, lookup, forwarding, insert, pairing, scan, clear      10,000
 Output             ``u_out``   64x256 FIFO and two-entry output buffer                          3,500
@@ -291,8 +291,10 @@ message is a request for codes 1, 4, 40 and 43 and an answer for codes 2, 3, 5,
 6.2 Walk
 --------
 
-The walker takes one item header a cycle. The offset of the current item, pos,
-starts at byte 20 with the message length as the enclosing end. Each item is looked up in the match table with a
+The walker takes one item header a cycle while the next header starts within
+the beat of the current one or the two after it. Longer steps, and the step into
+the next message, cost more cycles (section 13).
+The offset of the current item, pos, starts at byte 20 with the message length as the enclosing end. Each item is looked up in the match table with a
 code and a vendor:
 
 - a Diameter AVP with its code and vendor,
@@ -346,10 +348,11 @@ these length rules, whatever the bytes beyond the end hold.
 -------------------------------
 
 The walker finds the start beat of the next message from the declared length of
-the current one, one or two beats ahead of its low beat. Once that message has
-arrived, the walker enters it in the cycle in which it takes the last header, so
-a well-formed message costs one cycle for each header and none between
-messages.
+the current one. Once that message has arrived and its start beat lies one or
+two beats ahead of the low beat, the walker enters it in the cycle in which it
+takes the last header. A start beat further ahead is reached at two beats a
+cycle and entered one cycle later. The cost of a whole message is given in
+section 13.
 
 A message is short when its items reach its declared length but its end beat
 comes earlier. The walker then treats it like any message that it finds
@@ -375,9 +378,11 @@ which ``in_ready`` accepts the beats (section 19).
 7 Match table and actions
 =============================
 
-The match table holds ``MATCH_ENTRIES`` entries (16) in flops, each behind its
-own clock gate. The fields of an entry are listed below. Only the valid bits are
-reset.
+The match table holds ``MATCH_ENTRIES`` entries (16) in flops. The fields of an
+entry are listed below. Only the valid bits are reset. Every field but valid sits
+behind a clock gate of its entry that opens only at a ``MATCH_WRITE`` of that
+entry, and the valid bit runs on the free clock, so a core reset loads no field
+from the fabric domain.
 
 ============  =====  ======================================================
 Field         Bits   Meaning
@@ -727,17 +732,42 @@ The rate of each stage is listed below.
 ==========  ==============================================================
 Stage       Rate
 ==========  ==============================================================
-ingress     one 16-byte beat a cycle
-walker      one item header a cycle, less one cycle per match entry load
+ingress     one 16-byte beat a cycle, under the condition below
+walker      the item costs below, plus one cycle per match entry load
 table       one operation every two cycles, scan visits included
 records     one every two cycles sustained, one a cycle from the buffer
 ==========  ==============================================================
 
+The walker moves its low beat by at most two beats a cycle and reads a header
+once the beat that holds its twelfth byte is in its window. It shares an 8-beat
+ring with the beats that wait for the extractor, which takes one beat a cycle,
+so a long step moves one beat a cycle once the walker's lead over the extractor
+(four or five beats) is spent. The cost of a Diameter AVP, in cycles from its
+take to the next take, follows from o, the offset of its header in its beat, and
+P, its padded length:
+
+- inside a message: max(1, ceil(d / 2), e - 4), where d = floor((o + P) / 16)
+  and e = floor((o + P + 11) / 16),
+- as the last item of a message: 1 when s = ceil((o + P) / 16) is at most 2,
+  and max(ceil(s / 2), s - 3) otherwise, the next message being entered in
+  that cycle,
+- a message without items costs one cycle.
+
+For a last AVP with its header at offset 4, an AVP of up to 28 bytes costs one
+cycle, 32 to 60 bytes two, 64 to 92 three, 96 to 108 four, 128 to 140 six and
+192 to 204 ten. RADIUS attributes step through the same window and ring with
+their length in place of P, and their costs have not been measured.
+
 A well-formed message has at least 20 bytes and so spans at least two beats. One
 table operation every two cycles therefore keeps up with the full beat rate. The
-ingress accepts a beat every cycle whenever the walker keeps up (one cycle per
-header) and the table has its slots, with the exception of late sweeps given in
-section 10.3.
+ingress accepts a beat every cycle when the table has its slots, with the
+exception of late sweeps given in section 10.3, and the walker keeps up: over
+every stretch of consecutive items, the walker's cycles may exceed the beats
+that the stretch advances by at most 3. A run of up to seven 8-byte AVPs, or of
+up to fourteen 12-byte AVPs, between longer items therefore keeps the full rate.
+The sustained rate of 16 bytes a cycle holds under this condition only. Denser
+runs cost ingress cycles even in messages that have fewer item headers than
+beats.
 
 ===============================
 14 Memories and rebank map
@@ -904,8 +934,13 @@ N and on its east edge in FN. The placements are these:
 - register files in N, pins west toward the decoder,
 - FIFO in FN, pins east toward ``u_out``.
 
-Channels between facing macros are at least 10 um wide, and each macro has a
-2-um halo free of cells, to leave room for the hold buffers at the macro inputs.
+The record macro channel is the smaller of 10 um and a third of the width that
+the west arm leaves after the FIFO, four record macros and three halo gaps. At
+the frozen outline it is 8.56 um, and 8.55 to 8.61 um once each macro is snapped
+to the site grid. The key macro channel is the smaller of 20 um and half of the
+width that the row under the notch leaves after four key macros and three halo
+gaps, which is 20 um at the frozen outline. Each macro has a 2-um halo free of
+cells, to leave room for the hold buffers at the macro inputs.
 The register files are aligned so that two M8 straps of each supply net cross
 them (section 17). Macros block M1 to M4 only, so signals cross them on M5 to M7.
 

@@ -53,7 +53,7 @@ run.
 | Scan shift, 100 MHz | 10 ns | setup (+101 ps at SS) and hold met in the shift mode | R9 sign-off, slack | closed |
 | Slew | 0.32 ns | no pin over at SS, TT or FF (worst 0.2913 ns) | R9 sign-off, electrical | closed |
 | Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on all 6,884 key writes of the merged RTL | `tests/latency/run.sh`, R9 | closed |
-| Ingress beat rate, sustained workload | >= 100% | 100.00% | R9 sign-off, bench | closed |
+| Ingress beat rate, sustained workload | >= 100% of 16 bytes a cycle, which holds while no stretch of items takes the walker more than 3 cycles beyond the beats that it advances (specification, section 13) | 100.00% | R9 sign-off, bench | closed |
 | Table operations | one every 2 cycles | 2.00 cycles | R9 sign-off, bench run table | closed |
 | AVP headers over a header-bound stretch | one a cycle | 100.00 per 100 cycles | R9 sign-off, bench run walker | closed |
 | `UNMATCHED_DROP` | records of missing answers dropped, every miss counted, one division per write | the `ahb`, `ageing` and `reset_fabric` runs pass with the review cases E-5, E-6, E-9 and E-11 (doc/design_review.rst, section 2); `equiv` and `rtl` prove the netlist against the RTL | R9 sign-off | closed |
