@@ -74,12 +74,43 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The third round gives the flops that still miss setup a later clock
-# instead of repairing; with none under 0 ps it leaves final.odb as it is
+# The third round gives each tie load a tie cell of its own, and the flops
+# that still miss setup a later clock, instead of repairing; with neither to
+# do it leaves final.odb as it is
 if {$round == 3} {
+  # Synthesis leaves one tie cell of each kind in a module, which can drive
+  # macro pins across the whole die, and the slew repair leaves tie nets alone
+  set tie_masters [dict create]
+  set ties_before 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^TIE(HI|LO)x} [$master getName]]} {
+      dict set tie_masters [$master getName] $master
+      incr ties_before
+    }
+  }
+  dict for {name master} $tie_masters {
+    set library [get_name [get_property [lindex [get_lib_cells $name] 0] library]]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        repair_tie_fanout $library/$name/[$mterm getName]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(STAGE_DIR)/$input.spef
+  read_spef -corner fast $::env(STAGE_DIR)/$input.spef
+  set ties_after 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^TIE(HI|LO)x} [[$inst getMaster] getName]]} {
+      incr ties_after
+    }
+  }
+  puts "tie cells: $ties_before before, $ties_after after"
+
   source flow/scripts/eco_loop.tcl
-  if {!$loop_changed} {
-    puts "round 3: no flop misses setup, final.odb kept"
+  if {!$loop_changed && $ties_after == $ties_before} {
+    puts "round 3: no tie net to split and no flop misses setup, final.odb kept"
     exit
   }
 } else {
