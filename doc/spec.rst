@@ -748,9 +748,9 @@ P, its padded length:
 
 - inside a message: max(1, ceil(d / 2), e - 4), where d = floor((o + P) / 16)
   and e = floor((o + P + 11) / 16),
-- as the last item of a message: 1 when s = ceil((o + P) / 16) is at most 2,
-  and max(ceil(s / 2), s - 3) otherwise, the next message being entered in
-  that cycle,
+- as the last item of a message, counted to the first take of the next
+  message: 1 when s = ceil((o + P) / 16) is at most 2, and
+  max(ceil(s / 2), s - 3) otherwise,
 - a message without items costs one cycle.
 
 For a last AVP with its header at offset 4, an AVP of up to 28 bytes costs one
@@ -763,8 +763,8 @@ table operation every two cycles therefore keeps up with the full beat rate. The
 ingress accepts a beat every cycle when the table has its slots, with the
 exception of late sweeps given in section 10.3, and the walker keeps up: over
 every stretch of consecutive items, the walker's cycles may exceed the beats
-that the stretch advances by at most 3. A run of up to seven 8-byte AVPs, or of
-up to fourteen 12-byte AVPs, between longer items therefore keeps the full rate.
+that the stretch advances by at most 3. A run of one-cycle items may therefore
+hold at most three more headers than the beats that it advances.
 The sustained rate of 16 bytes a cycle holds under this condition only. Denser
 runs cost ingress cycles even in messages that have fewer item headers than
 beats.
