@@ -297,4 +297,4 @@ Slice Specification, section 19.
        key-write select, and the latency bench measures misses with the bit
        at 0.
      - latency bench on the RTL (4 cycles); setup of the record decision in
-       the sign-off of run R9
+       the sign-off of run R11
