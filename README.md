@@ -58,7 +58,7 @@ timing ECO stage and sign-off at 4df7dd5; runs/runs.rst, section 23.1, and
 | Mutants | every mutant caught | 30 of 30 (one of them by hanging the bench), control mutants 20 of 20 | R11 sign-off, mutants | closed |
 | Cells | about 50,000 | 55,392 after synthesis (15 macros included) | R11 sign-off | closed: `MATCH_ENTRIES` = 16 |
 | Macros | 15, all 256x64 for the tables | 2 x 128x64, 12 x 256x64, 1 x 64x256; no 256x128 | R11 sign-off, macros | closed |
-| Starting utilization over the L | 52% | 52.97% at placement | `make check-floorplan`, R10 | closed |
+| Starting utilization over the L | 52% | 52.97% at placement | `make check-floorplan`, R11 | closed |
 | SLVT share | <= 35% of cells | 26.0% of the final cells (16,713 of 64,231) | `scripts/check_floorplan.tcl`, R11 | closed |
 | Outline | L, bounding box 3:2, NE quarter cut out | 268.920 x 179.280 um, empty notch | `scripts/check_floorplan.tcl`, R11 | closed |
 | Pin edges, layers | ingress on the notch edge, records west, AHB south; M1 to M7 | all pins on their edges and layers | `scripts/check_floorplan.tcl`, R11 | closed |
