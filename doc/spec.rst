@@ -291,9 +291,10 @@ message is a request for codes 1, 4, 40 and 43 and an answer for codes 2, 3, 5,
 6.2 Walk
 --------
 
-The walker takes one item header a cycle while the next header starts within
-the beat of the current one or the two after it. Longer steps, and the step into
-the next message, cost more cycles (section 13).
+With its whole lead (section 13), the walker takes one item header a cycle
+while the next header starts within the beat of the current one or the two after
+it. Longer steps, the step into the next message, and any item taken with
+less than the whole lead can cost more cycles (section 13).
 The offset of the current item, pos, starts at byte 20 with the message length as the enclosing end. Each item is looked up in the match table with a
 code and a vendor:
 
@@ -348,11 +349,12 @@ these length rules, whatever the bytes beyond the end hold.
 -------------------------------
 
 The walker finds the start beat of the next message from the declared length of
-the current one. Once that message has arrived and its start beat lies one or
-two beats ahead of the low beat, the walker enters it in the cycle in which it
-takes the last header. A start beat further ahead is reached at two beats a
-cycle and entered one cycle later. The cost of a whole message is given in
-section 13.
+the current one. With the walker's whole lead (section 13), once that message
+has arrived and its start beat lies one or two beats ahead of the low beat, the
+walker enters it in the cycle in which it takes the last header, and a start
+beat further ahead is reached at two beats a cycle and entered one cycle later.
+With less lead the entry can take more cycles. The cost of a whole message is
+given in section 13.
 
 A message is short when its items reach its declared length but its end beat
 comes earlier. The walker then treats it like any message that it finds
@@ -738,36 +740,64 @@ table       one operation every two cycles, scan visits included
 records     one every two cycles sustained, one a cycle from the buffer
 ==========  ==============================================================
 
-The walker moves its low beat by at most two beats a cycle and reads a header
-once the beat that holds its twelfth byte is in its window. It shares an 8-beat
-ring with the beats that wait for the extractor, which takes one beat a cycle,
-so a long step moves one beat a cycle once the walker's lead over the extractor
-(four or five beats) is spent. The cost of a Diameter AVP, in cycles from its
-take to the next take, follows from o, the offset of its header in its beat, and
-P, its padded length:
+The walker moves its low beat by at most two beats a cycle, three when it enters
+a message, and reads a header once the beat that holds its twelfth byte, or the
+end beat of its message, is in its window. The beats that it has passed wait in
+the same 8-beat ring for the extractor, which takes one of them in each cycle
+that begins with one. The backlog b is the number of passed beats that the
+extractor has not yet taken, and the walker's lead over the extractor is
+min(4, 5 - b) beats. The cost of an item that the walker steps past, in cycles
+from its take to the next take, is max(1, ceil(d / 2), e - lead) with the lead
+at its take. For a Diameter AVP with its header at offset o in its beat and
+padded length P:
 
-- inside a message: max(1, ceil(d / 2), e - 4), where d = floor((o + P) / 16)
-  and e = floor((o + P + 11) / 16),
-- as the last item of a message, counted to the first take of the next
-  message: 1 when s = ceil((o + P) / 16) is at most 2, and
+- inside a message, d = floor((o + P) / 16) is the number of beats from the beat
+  of its header to the beat of the next header, and e, the number to the beat
+  that holds the next header's twelfth byte, is floor((o + P + 11) / 16) or the
+  number to the end beat of the message, whichever is smaller,
+- as the last item of a message, counted to the first take of the next message,
+  d = s and e = s + 1, where s = ceil((o + P) / 16) is the number of beats to the
+  start beat of the next message, whose first header lies in the beat after it.
+
+A RADIUS attribute steps the same way with its length in place of P. Over an
+item that costs m cycles and moves the low beat D beats, d inside a message and
+s + 1 for the last item, the backlog becomes max(0, b + D - m), or
+max(0, D - m + 1) when it was 0 and D is not. Items that the walker enters
+(section 6.2) are not covered by this rule.
+
+The lead is whole, 4 beats, while the backlog is at most 1, as after a run of
+one-cycle items. With the whole lead an item costs the least that it can:
+
+- inside a message: max(1, ceil(d / 2), e - 4),
+- as the last item of a message: 1 when s is at most 2, and
   max(ceil(s / 2), s - 3) otherwise,
 - a message without items costs one cycle.
 
 For a last AVP with its header at offset 4, an AVP of up to 28 bytes costs one
 cycle, 32 to 60 bytes two, 64 to 92 three, 96 to 108 four, 128 to 140 six and
-192 to 204 ten. RADIUS attributes step through the same window and ring with
-their length in place of P, and their costs have not been measured.
+192 to 204 ten.
+
+A step of more than one beat a cycle spends lead, and items that cost more
+cycles than the beats that they move rebuild it, one beat for each cycle more.
+Without lead an item costs max(1, e), one cycle for each beat up to the beat of
+the next header's twelfth byte. A 128-byte AVP at offset 4 taken with the whole
+lead costs 4 cycles and leaves a backlog of 5, so the item after it has no lead:
+a message of 40 AVPs of 8 bytes, four of 128 and one of 8 costs 4 cycles for the
+first 128-byte AVP, 8 for each of the other three and 2 for the last AVP, 70 in
+all, where the costs with the whole lead sum to 57. A message without items that
+follows a long step or another message without items can also cost more than
+one cycle; its cost without the whole lead is not given here.
 
 A well-formed message has at least 20 bytes and so spans at least two beats. One
 table operation every two cycles therefore keeps up with the full beat rate. The
 ingress accepts a beat every cycle when the table has its slots, with the
 exception of late sweeps given in section 10.3, and the walker keeps up: over
-every stretch of consecutive items, the walker's cycles may exceed the beats
-that the stretch advances by at most 3. A run of one-cycle items may therefore
-hold at most three more headers than the beats that it advances.
-The sustained rate of 16 bytes a cycle holds under this condition only. Denser
-runs cost ingress cycles even in messages that have fewer item headers than
-beats.
+every stretch of consecutive items, the walker's cycles, counted with the
+costs of the whole lead, may exceed the beats that the stretch advances by at
+most 3. A run of one-cycle items may therefore hold at most three more headers
+than the beats that it advances. The sustained rate of 16 bytes a cycle holds
+under this condition. Denser runs can cost ingress cycles, even in messages that
+have fewer item headers than beats.
 
 ===============================
 14 Memories and rebank map

@@ -49,7 +49,7 @@ timing ECO stage and sign-off at 4df7dd5; runs/runs.rst, section 23.1, and
 | Scan shift, 100 MHz | 10 ns | setup (+52.4 ps at SS) and hold met in the shift mode | R11 sign-off, slack | closed |
 | Slew | 0.32 ns | no pin over at SS, TT or FF (worst 0.3083 ns) | R11 sign-off, electrical | closed |
 | Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on all 6,884 key writes | `tests/latency/run.sh`, R11 | closed |
-| Ingress beat rate, sustained workload | >= 100% of 16 bytes a cycle, which holds while no stretch of items takes the walker more than 3 cycles beyond the beats that it advances (specification, section 13) | 100.00% | R11 sign-off, bench | closed |
+| Ingress beat rate, sustained workload | >= 100% of 16 bytes a cycle, which holds while no stretch of items takes the walker, at its costs with the whole lead, more than 3 cycles beyond the beats that it advances (specification, section 13) | 100.00% | R11 sign-off, bench | closed |
 | Table operations | one every 2 cycles | 2.00 cycles | R11 sign-off, bench run table | closed |
 | AVP headers over a header-bound stretch | one a cycle | 100.00 per 100 cycles | R11 sign-off, bench run walker | closed |
 | Match entries through a core reset | only the valid bits cleared (specification, section 7) | every entry reads its own code, vendor and control with VALID 0 after a 16-cycle core reset with `MATCH_CODE` and `MATCH_VENDOR` written inside it | R11 sign-off, bench run `reset_core` | closed |
@@ -96,10 +96,13 @@ Open items and weaknesses:
   17 minutes (10 to route the tie nets again, since the incremental detailed
   route visits every worker) and the flavour round 12 minutes
   ([runs/r11/eco_times.txt](runs/r11/eco_times.txt)).
-- The walker costs of specification section 13 come from the RTL's window
-  and ring and were checked against a scratch simulation of Diameter AVPs
-  that is not part of the repository; no bench run measures them, and the
-  costs of RADIUS attributes were not measured.
+- The walker cost rule of specification section 13 (item costs from the
+  lead that the extractor's backlog leaves) comes from the RTL's window and
+  ring. It was checked against a simulation of repeated Diameter and RADIUS
+  streams whose bench and scripts are not part of the repository
+  ([runs/runs.rst](runs/runs.rst), section 24); no bench run measures it.
+  Items that the walker enters, and messages without items taken with less
+  than the whole lead, are outside the rule.
 - Two hand mutations of the fabric reset path pass every run: clearing the
   whole crossing register on a fabric reset turns a cut `CONTROL` write into
   no write, which the E-11 check accepts as one of its two outcomes, and
