@@ -117,9 +117,10 @@ Open items and weaknesses:
   grid is sized for that stricter reading.
 - 29 flop clock pins exceed the flow's own 45 ps clock slew mark at SS
   (worst 55.3 ps), and the macro clock pins reach 123.9 ps.
-- CI takes 25 minutes, not the 20 that it aims at: the flow through
-  global placement takes most of it, the two placement sessions alone
-  about 20 minutes. The routability rounds below are the first place to look.
+- CI is close to the 20 minutes that it aims at: 18 minutes at 80074ec on
+  an otherwise idle machine, 25 at b9e6a6a beside a sign-off run. The flow
+  through global placement takes most of it (1,045 s at 80074ec). The
+  routability rounds below are the first place to look.
 - The placer's routability mode ran four congestion rounds and reverted to
   its snapshot three times in each placement session of R8, inflating at
   most 1.6 um2 of cells (0.01%); its final inflation was 0. It costs time
