@@ -1017,11 +1017,21 @@ The grid has these parts:
 - over each 128x64 register file, M7 straps of its own in place of the gather
   straps, 0.544 um wide at a 2.52 um pitch (three of VDD and four of VSS over
   its 8.36 um), joined to its M4 stripes and to the M8 straps,
+  the first centred 0.44 um from its west edge so that all seven lie whole
+  over the stripes (0.048 to 8.312 um),
 - block supply pins on the M9 straps.
 
 No strap enters the notch. The via arrays between M2 and M7 and between M8
 and M9 use a wider cut pitch than the grid generator's own (0.078 and
 0.114 um), which keeps them at the spacing of the DRC deck.
+
+The deck bars an M4 to M7 shape whose width across the layer's direction is
+an even multiple of the minimum width, up to 20 of them (rules M4.W.3 to
+M7.W.3). A stack under a register file strap has seven cuts and a 0.492 um M5
+pad. A strap that ends past the stripes gets five cuts and a 0.336 um pad,
+14 minimum widths, so the straps are placed within the stripes. The floorplan
+check (``make check-floorplan``) holds the pads of every supply stack on M4
+to M7 to this rule on the placed database, where the grid is complete.
 
 17.2 Load
 ---------

@@ -243,6 +243,84 @@ foreach macro $macros {
 verdict macro_orientation [expr {[llength $macros] == 15 && [llength $turned] == 0}] "[llength $macros] macros, not N or FN: $turned"
 
 # ---------------------------------------------------------------------------
+# Supply stacks
+# ---------------------------------------------------------------------------
+
+# The deck bars an M4 to M7 shape whose width across the layer's direction is
+# an even multiple of the minimum, up to 20 minimum widths (M4.W.3 to
+# M7.W.3). A stack's pads are merged by their centre. M4 pads inside a macro
+# lie on its supply pins, whose height the macro sets.
+set tech [[ord::get_db] getTech]
+set pads [dict create]
+proc add_pad {key layer x1 y1 x2 y2} {
+  global pads
+  if {[dict exists $pads $key]} {
+    lassign [dict get $pads $key] layer x1_old y1_old x2_old y2_old
+    lassign [list [expr {min($x1, $x1_old)}] [expr {min($y1, $y1_old)}] [expr {max($x2, $x2_old)}] [expr {max($y2, $y2_old)}]] x1 y1 x2 y2
+  }
+  dict set pads $key [list $layer $x1 $y1 $x2 $y2]
+}
+set stack_layers {M4 M5 M6 M7}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        set layer [$wire getTechLayer]
+        if {[$layer getName] in $stack_layers} {
+          set key "[$net getName] [$layer getName] [expr {[$wire xMin] + [$wire xMax]}] [expr {[$wire yMin] + [$wire yMax]}]"
+          add_pad $key $layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        }
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      lassign [$wire getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] ni $stack_layers} {
+          continue
+        }
+        set x1 [expr {$x + [$box xMin]}]
+        set y1 [expr {$y + [$box yMin]}]
+        set x2 [expr {$x + [$box xMax]}]
+        set y2 [expr {$y + [$box yMax]}]
+        add_pad "[$net getName] [$layer getName] [expr {$x1 + $x2}] [expr {$y1 + $y2}]" $layer $x1 $y1 $x2 $y2
+      }
+    }
+  }
+}
+set barred {}
+dict for {key pad} $pads {
+  lassign $pad layer x1 y1 x2 y2
+  set minimum [$layer getWidth]
+  set width [expr {[$layer getDirection] eq "VERTICAL" ? $x2 - $x1 : $y2 - $y1}]
+  if {[$layer getName] eq "M4"} {
+    set on_macro 0
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
+        set on_macro 1
+        break
+      }
+    }
+    if {$on_macro} {
+      continue
+    }
+  }
+  if {$width <= 20 * $minimum && $width % (2 * $minimum) == 0} {
+    lappend barred [format "%s %.3f um wide at (%.3f, %.3f)" [$layer getName] [um $width] \
+      [um [expr {($x1 + $x2) / 2.0}]] [um [expr {($y1 + $y2) / 2.0}]]]
+  }
+}
+verdict supply_stacks [expr {[llength $barred] == 0}] \
+  "[dict size $pads] supply shapes on M4 to M7, [llength $barred] of an even multiple of the minimum width [lrange $barred 0 2]"
+
+# ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 

@@ -72,7 +72,11 @@ add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch 0.078
 # over it: three VDD and four VSS.
 define_pdn_grid -macro -name regfiles -cells $regfiles \
   -orient {R0 MY} -halo [list $halo $halo $halo $halo] -voltage_domains CORE
-add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.716 -pitch 2.52 -offset 0.6
+
+# All seven straps lie whole over the supply pins (0.048 to 8.312 um), so
+# every M4 to M7 stack gets seven cuts. A strap past the pin ends gets five,
+# and their 336 nm M5 pad is an even multiple of the minimum width (M5.W.3).
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.716 -pitch 2.52 -offset 0.44
 add_pdn_connect -grid regfiles -layers {M4 M7} -cut_pitch 0.078
 add_pdn_connect -grid regfiles -layers {M7 M8}
 
