@@ -207,6 +207,7 @@ layout-checks: gds
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	CHECK_STAGE=final CHECK_DB=$(BUILD)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.odb --work $(OWN)/scan_shift || status=1; \
+	$(PYTHON) scripts/pad_gaps.py $(BUILD)/final.gds || status=1; \
 	$(MAKE) --no-print-directory pictures || status=1; \
 	cat $(BUILD)/reports/clocks_final.txt; \
 	exit $$status

@@ -163,10 +163,11 @@ with pytest. `.ci/run` installs Icarus, make, pytest and the KLayout module when
 | `make report` | synthesis, floorplan, power grid, scan, global placement and reports in `build/avp_slice/` |
 | `make gds` | then the clock tree, routing, fill, the timing ECO stage on the routed database (two repair rounds, then a round that gives each tie load a tie cell of its own and the flops still missing setup a later clock, each routed and extracted, and a threshold flavour round; the seconds of each step in `eco_times.txt`) and the GDS |
 | `make views` | the hand-off views: GDS, abstract LEF with the L, netlist and power-aware netlist, SDC of each mode, SPEF at the slow and fast corners and Liberty at SS, TT and FF, each read back by its consumer (doc/integration.rst, section 6) |
-| `make signoff` | everything to GDS, with the RTL checks (four-state run, latency bench) beside the flow; then the sign-off command with `--record` followed by `make baseline`, the hand-off views, and the layout checks (floorplan and scan check on the placed and final databases, scan shift simulation, pictures) side by side; prints every log in order and fails if any job fails (on 8 threads: run R10 took 2 hours 30 minutes to GDS from an empty `build/`; run R11, which rebuilt the timing ECO stage and everything after it, took 1 hour 55 minutes, 1 hour 34 minutes of it in the ECO stage) |
+| `make signoff` | everything to GDS, with the RTL checks (four-state run, latency bench) beside the flow; then the sign-off command with `--record` followed by `make baseline`, the hand-off views, and the layout checks (floorplan and scan check on the placed and final databases, scan shift simulation, gaps at the supply stack pads' short edges, pictures) side by side; prints every log in order and fails if any job fails (on 8 threads: run R10 took 2 hours 30 minutes to GDS from an empty `build/`; run R11, which rebuilt the timing ECO stage and everything after it, took 1 hour 55 minutes, 1 hour 34 minutes of it in the ECO stage) |
 | `make baseline` | clock arrivals and skew, clock transitions over 45 ps, clock and hold cells, SLVT by unit, and the workload power by part, from the final database and the sign-off run's power output, in `build/avp_slice/reports/baseline.txt` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, and the pads of the supply stacks on M4 to M7 to the deck's width rule (specification, section 17.1) |
 | `python3 scripts/scan_shift.py DB` | shifts patterns through every scan chain of a database's netlist in Icarus |
+| `python3 scripts/pad_gaps.py GDS` | gaps from the short edges of the supply stack pads on M5 and M6 to every other shape, in any direction, against 40 nm |
 | `python3 scripts/four_state.py [--design FILE]` | the RTL in Icarus after both resets; no control output may be unknown |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/avp_slice.toml --only design,bench` | the bench on the RTL |
@@ -184,7 +185,7 @@ when the content of its inputs changes.
 | `model/` | Python reference model and case generator |
 | `tests/cases/` | generated bench cases; `tests/latency/` the table latency bench |
 | `flow/` | constraints by mode, ORFS settings and the flow's own Tcl stages |
-| `scripts/` | the floorplan and scan check, the scan shift simulation and the four-state run |
+| `scripts/` | the floorplan and scan check, the scan shift simulation, the four-state run and the pad gap measurement |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records and layout pictures |
