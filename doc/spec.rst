@@ -1145,7 +1145,10 @@ Run                Content                                                      
                    47, 48 and 63 that are ignored, then a header-bound stretch in a phase
                    of its own, and a stretch of short messages in another
 ``table``          back-to-back 20-byte messages for 10,000 cycles or more, every match      ``table_op_interval_cycles``, 2,
-                   entry tried with an item of its own protocol and one of the other         and ``ingress_beat_rate_pct``
+                   entry tried with an item of its own protocol and one of the other, and    and ``ingress_beat_rate_pct``
+                   each RADIUS item once more behind a sub-attribute of its own
+                   Vendor-Specific attribute, or behind a whole Vendor-Specific attribute
+                   when its vendor is 0
 ``collide``        same-set operations at distances 2, 4, 6 and more, retransmission,
                    RADIUS identifier reuse, eviction then the evicted key's answer, both
                    peers with one hop-by-hop ID

@@ -422,8 +422,13 @@ class Case:
                 self.config.extend(entry_writes([entry]))
 
     def protocol_sweep(self, entries, diameter, radius):
-        """For each entry, an item of its protocol and one of the other, each in its own transaction."""
+        """For each entry, an item of its protocol and one of the other, each in its own transaction.
+
+        A RADIUS item is sent again behind another item, so that the walker
+        steps onto it: as the second sub-attribute of its Vendor-Specific
+        attribute, or right after a 3GPP Vendor-Specific attribute."""
         rng = self.random
+        lead = radius_sub_attribute(VSA_NSAPI, b"\x05")
         for index, protocol, code, vendor, _, action in entries:
             if action == ACTION_DIGEST:
                 data = rng.randbytes(1 + rng.randrange(12))
@@ -436,8 +441,10 @@ class Case:
                     diameter([diameter_avp(code, data, vendor or None)])
                 elif vendor:
                     radius([radius_vsa(vendor, [radius_sub_attribute(code, data)])])
+                    radius([radius_vsa(vendor, [lead, radius_sub_attribute(code, data)])])
                 else:
                     radius([radius_attribute(code, data)])
+                    radius([radius_vsa(VENDOR_3GPP, [lead]), radius_attribute(code, data)])
         self.sweep.extend(entries)
 
     def phase(self, settle, timestamp, writes=(), kind=model.WRITE_AT_BREAK):
@@ -2426,19 +2433,30 @@ class ProtocolFault(model.MatchTable):
         return (action or ACTION_NONE), descend
 
 
-def sweep_visible(case, reference):
-    """A sweep entry that matched its other protocol, or not its own, changes a record."""
+def configured_match(case):
     configured = model.SliceModel()
     for address, data in case.config:
         configured.register_write(address, data)
+    return configured.match
+
+
+def shown_summaries(reference):
+    """Summaries without their status bits, as the records show them."""
     mask = (1 << 125) - 1
     shown = set()
     for record in reference.records:
         shown.add((record.value >> 131) & mask)
         shown.add((record.value >> 3) & mask)
+    return shown
+
+
+def sweep_visible(case, reference):
+    """A sweep entry that matched its other protocol, or not its own, changes a record."""
+    table = configured_match(case)
+    shown = shown_summaries(reference)
     for index, _, code, vendor, _, _ in case.sweep:
         for matches in (False, True):
-            fault = ProtocolFault(configured.match, index, matches)
+            fault = ProtocolFault(table, index, matches)
             changed = False
             for result in reference.messages:
                 decoded = result.decoded
@@ -2452,6 +2470,51 @@ def sweep_visible(case, reference):
             if not changed:
                 raise AssertionError(f"{case.name}: entry {index} matching "
                                      f"{'both protocols' if matches else 'neither protocol'} changes no record")
+
+
+class SkipVendorFault(model.MatchTable):
+    """A match table that sees the wrong vendor for a RADIUS item after a sub-attribute.
+
+    With stays set, a sub-attribute that follows another in its
+    Vendor-Specific attribute is looked up with vendor 0. Otherwise the
+    attribute right after a Vendor-Specific attribute is looked up with its
+    vendor. The lookups come in the order of the visits of the clean decode."""
+
+    def __init__(self, table, visits, stays):
+        self.entries = table.entries
+        self.visits = visits
+        self.stays = stays
+        self.count = 0
+
+    def lookup(self, protocol, code, vendor):
+        number = self.count
+        self.count += 1
+        if protocol == PROTOCOL_RADIUS and number > 0 and self.visits[number - 1].depth == 1:
+            if self.stays and self.visits[number].depth == 1:
+                vendor = 0
+            elif not self.stays and self.visits[number].depth == 0:
+                vendor = self.visits[number - 1].vendor
+        return super().lookup(protocol, code, vendor)
+
+
+def skip_vendor_visible(case, reference):
+    """A RADIUS item stepped onto with the wrong vendor changes a record, inside a
+    Vendor-Specific attribute and right after one."""
+    table = configured_match(case)
+    shown = shown_summaries(reference)
+    for stays in (True, False):
+        changed = False
+        for result in reference.messages:
+            decoded = result.decoded
+            if decoded.malformed or decoded.protocol != PROTOCOL_RADIUS or (decoded.summary >> 3) not in shown:
+                continue
+            fault = SkipVendorFault(table, decoded.visits, stays)
+            if model.decode(result.data, result.meta, fault).summary != decoded.summary:
+                changed = True
+                break
+        if not changed:
+            wrong = "vendor 0 on a later sub-attribute" if stays else "the vendor of the attribute before"
+            raise AssertionError(f"{case.name}: {wrong} changes no record")
 
 
 def walker_cost(result, beats):
@@ -2493,6 +2556,8 @@ def validate(case, beats, reference):
             raise AssertionError(f"{case.name}: settle above 65535")
 
     sweep_visible(case, reference)
+    if case.sweep:
+        skip_vendor_visible(case, reference)
     if case.empty_phases and any(reference.phase_occupancy):
         raise AssertionError(f"{case.name}: a phase leaves requests in the table")
     schedule_free(case, beats, reference)
