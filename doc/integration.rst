@@ -435,14 +435,15 @@ to the key macro write that records its hit, miss or delete. The latency bench
 and compares every operation with the limit of 6 cycles, the original latency of
 the 256x128 design. It was seen to fail with the limit set to 5 in a scratch
 copy. Its results against the reference model's table run are listed below,
-from run R4 at commit 9d77a84 and from run R11 on the present RTL and cases.
+from run R4 at commit 9d77a84, from run R11, and on the present RTL and cases,
+whose table run has more RADIUS messages with Vendor-Specific attributes.
 
-===============================  =====  =====  ========================  ========================
-Operations                       Limit  Plan   Run R4                    Run R11
-===============================  =====  =====  ========================  ========================
-with a key write                 6      4      6,884, 4 cycles each      6,884, 4 cycles each
-without a key write              none   none   743                       750
-===============================  =====  =====  ========================  ========================
+===============================  =====  =====  ========================  ========================  ========================
+Operations                       Limit  Plan   Run R4                    Run R11                   Present cases
+===============================  =====  =====  ========================  ========================  ========================
+with a key write                 6      4      6,884, 4 cycles each      6,884, 4 cycles each      6,916, 4 cycles each
+without a key write              none   none   743                       750                       757
+===============================  =====  =====  ========================  ========================  ========================
 
 The operations without a key write are answers that miss and scan visits that
 find nothing expired. The bench does not separate inserts, replacements and

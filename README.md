@@ -48,7 +48,7 @@ timing ECO stage and sign-off at 4df7dd5; runs/runs.rst, section 23.1, and
 | Fabric clock, 500 MHz | 2.0 ns | met | R11 sign-off, slack | closed |
 | Scan shift, 100 MHz | 10 ns | setup (+52.4 ps at SS) and hold met in the shift mode | R11 sign-off, slack | closed |
 | Slew | 0.32 ns | no pin over at SS, TT or FF (worst 0.3083 ns) | R11 sign-off, electrical | closed |
-| Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on all 6,884 key writes | `tests/latency/run.sh`, R11 | closed |
+| Table latency, key to hit, miss or delete write | <= 6 cycles | 4 cycles on all 6,916 key writes (6,884 in R11's cases) | `tests/latency/run.sh` on R11's RTL | closed |
 | Ingress beat rate, sustained workload | >= 100% of 16 bytes a cycle, which holds while no stretch of items takes the walker, at its costs with the whole lead, more than 3 cycles beyond the beats that it advances (specification, section 13) | 100.00% | R11 sign-off, bench | closed |
 | Table operations | one every 2 cycles | 2.00 cycles | R11 sign-off, bench run table | closed |
 | AVP headers over a header-bound stretch | one a cycle | 100.00 per 100 cycles | R11 sign-off, bench run walker | closed |
