@@ -158,3 +158,11 @@ output_ns = [0.0, 0.33]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/vsa_vendor_undriven.patch"
+fails = "bench"
