@@ -1041,7 +1041,7 @@ file adds to it, 9.9 mW for a register file and 7.0 mW for a RAM. This is a
 stricter reading than 4 mW for each macro and the grid is sized for it. A
 register file then draws 14.1 mA at 0.70 V from an area of 8.36 x 33.6 um,
 the densest load in the block. The standard cells draw about 25 mW over the
-rest of the block. Run R11 measured 135.9 mW for the whole block on the
+rest of the block. Run R13 measured 135.9 mW for the whole block on the
 sign-off workload, of which 110.7 mW is in the macros with the added 4 mW
 each and 25.2 mW in the standard cells (clock network 5.6 mW, registers
 9.7 mW, combinational logic 9.7 mW, leakage 0.2 mW).
@@ -1051,7 +1051,7 @@ each and 25.2 mW in the standard cells (clock network 5.6 mW, registers
 
 A rail fed from both ends by straps a pitch P apart drops i r P\ :sup:`2` / 8 at
 its middle. The pitch was set for cells that draw 2.4 uA/um2 on average, and
-twice that, 4.9 uA/um2, in the densest region. Run R11's 25.2 mW over the
+twice that, 4.9 uA/um2, in the densest region. Run R13's 25.2 mW over the
 35,196 um2 of rows is 1.0 uA/um2, so the figures below hold with margin. At
 4.9 uA/um2 a rail that serves 0.54 um of height carries 2.6 uA per um of its
 length. M1 and M2 in parallel give 27.9 ohm/um
