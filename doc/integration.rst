@@ -15,20 +15,24 @@ Slice Interface.
 
 The views are built from the final database of the flow by ``make views``
 (section 6). The figures of these notes were measured in the runs listed below
-(AVP Slice Implementation Runs). Run R11 is the layout of release 1.5, the
-signed-off layout whose views are handed off. Its stages through routing were
-made in run R10 at commit 8275778 and taken over unchanged, and the timing ECO
-stage and every later step were run at commit 4df7dd5.
+(AVP Slice Implementation Runs). Run R13 is the layout of release 1.6, the
+signed-off layout whose views are handed off. It builds the RTL of commit
+8275778 with the register file straps of commit 92c5e91. Its stages from the
+power grid on were run at commit 18591de with that strap change, synthesis
+and floorplan were taken over from run R12 at the same commit, and the
+sign-off ran at commit f8b3e18, which changes no file that a flow stage reads.
+Release 1.5's layout (run R11) is withdrawn, because it breaks the DRC rule
+M5.W.3 at 88 register file supply stacks.
 
 =======  ==================================================  ============================
 Section  Figures                                             Measured in
 =======  ==================================================  ============================
-2        outline, abstract, pin spans and pin shapes         run R11
-3        clock latency and skew, scan chain lengths          run R11
+2        outline, abstract, pin spans and pin shapes         run R13
+3        clock latency and skew, scan chain lengths          run R13
 5        supply strap positions                              run R5
-5        power and static drop                               run R11
-6        view read-back, model against flat slack, density   run R11
-8        table latency                                       runs R4 and R11
+5        power and static drop                               run R13
+6        view read-back, model against flat slack, density   run R13
+8        table latency                                       runs R4, R11 and R13
 =======  ==================================================  ============================
 
 ====================================
@@ -40,7 +44,7 @@ Section  Figures                                             Measured in
 
 The outline is an L whose north-east quarter is left to the reassembler. With the
 origin at the block's south-west corner, its corners are listed below, as read
-in run R11.
+in run R13.
 
 ================================  ===================================================================================
 Item                              Value
@@ -73,7 +77,7 @@ the L reaches the top through the OVERLAP shape of the LEF.
 ------------
 
 ``avp_slice.lef`` is written by ``flow/scripts/view_lef.tcl`` from the final
-database. Its contents are listed below, with the figures of run R11.
+database. Its contents are listed below, with the figures of run R13.
 
 =====================  ==========================================================================
 Item                   Content
@@ -105,7 +109,7 @@ reads the L itself (section 6.2).
 Every signal pin sits on the outline of the L, on the layer listed below. The
 ingress pins are on the inner vertical edge of the notch (x = 134.460 um) and
 end on it, so the reassembler reaches them from inside the notch. The positions
-of single pins are in the LEF. The spans and shapes below were read in run R11.
+of single pins are in the LEF. The spans and shapes below were read in run R13.
 
 ===========================================  ====  =====  ==========================  ==============  ==============
 Ports                                        Pins  Layer  Edge                        Span (um)       Pin shape (um)
@@ -120,7 +124,7 @@ VDD, VSS                                     2     M9     straps over the L     
 
 The specification allows M4 as well as M6 on the vertical edges and M7 as well
 as M5 on the south edge (AVP Slice Specification, section 16.4). The pin placer
-of run R11 used M6 and M5 only. The ingress pins are three minimum widths tall,
+of run R13 used M6 and M5 only. The ingress pins are three minimum widths tall,
 because the kit's deck bars M6 shapes of an even multiple of the minimum width.
 The clock pins carry ``USE CLOCK``.
 
@@ -151,29 +155,34 @@ Pin                Kind                         Requirement at the top
 The block's budgets count from the mean clock arrival at its port registers,
 and its Liberty views give the clock latency to those registers at each corner.
 The top balances its own registers on the ingress, record, timestamp and AHB
-paths to that latency. The tree measured in run R11 (release 1.5's layout)
+paths to that latency. The tree measured in run R13 (release 1.6's layout)
 is listed below. The SRAM clock figures rest on typical-only views and are
 estimates.
 
 ==========================  ========  ========  ========  =======
 Clock and sinks             SS mean   SS skew   FF mean   FF skew
 ==========================  ========  ========  ========  =======
-``core_clk`` flops          374.8 ps  96.5 ps   193.1 ps  57.6 ps
-``core_clk`` SRAM clocks    414.3 ps  36.1 ps   214.6 ps  22.5 ps
-``fabric_clk``              156.7 ps  12.0 ps   75.0 ps   4.8 ps
+``core_clk`` flops          367.0 ps  76.4 ps   188.7 ps  55.0 ps
+``core_clk`` SRAM clocks    402.6 ps  43.8 ps   207.5 ps  30.3 ps
+``fabric_clk``              158.4 ps  11.0 ps   75.8 ps   5.4 ps
 ==========================  ========  ========  ========  =======
 
-The timing ECO stage gives a flop of the walker's key loop that still misses
-setup after two rounds of repair a later clock through one delay buffer
-(``loop_delay_*``). In run R11 no flop missed setup at that step, so the
-layout has no such buffer.
+The timing ECO stage gives each flop that still misses setup after two rounds
+of repair a later clock through one delay buffer at its clock pin
+(``loop_delay_*``), and swaps the cells on the paths into and out of it to
+their SLVT twins. In run R13, 21 flops missed setup at that step, by up to
+14.5 ps. Fourteen are in the extractor's ``chunk_data``, four are the walker
+ring's ``low_copy[2]`` and three are in the walker's ``key_code`` and
+``head_bits``. The layout therefore holds 21 such buffers (``loop_delay_0``
+to ``loop_delay_20``), and 47 cells on the paths into those flops and 145 on
+the paths out of them were swapped.
 
 The only crossings between the two clocks are inside the block, and its
 constraints bound them. The top adds no exception for them.
 
 The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6
 hold the ``core_clk`` flops, balanced within one flop, and chain 7 holds the
-``fabric_clk`` flops. In run R11 chains 0 to 5 held 1,136 flops each, chain 6
+``fabric_clk`` flops. In run R13 chains 0 to 5 held 1,136 flops each, chain 6
 held 1,135 and chain 7 held 191. The scan flops have only an inverted output,
 so a chain may invert its data, and the shift simulation takes each chain's
 polarity from the netlist.
@@ -235,8 +244,8 @@ The block's static drop is signed off at 2% per rail, measured from its M9 pins,
 and designed to 1% (AVP Slice Specification, section 17). The drop of the chip's
 grid up to those pins adds to the block's own, so the top's share of the chip
 limit must hold it. The plan estimates 100 mW for one block, 60 mW of it in the
-fifteen macros. Run R11 (release 1.5's layout) measured 135.9 mW and a static
-drop of 0.79% on VDD and 0.87% on VSS. Run R4, with the mesh at 20.16 um, had
+fifteen macros. Run R13 (release 1.6's layout) measured 135.9 mW and a static
+drop of 0.84% on VDD and 0.62% on VSS. Run R4, with the mesh at 20.16 um, had
 5.32% on VDD at the ingress register file ``u_ing/u_low/u_macro`` (AVP Slice
 Specification, section 17.4). These power and drop figures rest on
 typical-only SRAM views and are estimates.
@@ -251,7 +260,7 @@ typical-only SRAM views and are estimates.
 ``make views`` writes the views below from the final database into
 ``build/avp_slice/views/``, and reads the GDS that ``make gds`` streams into
 ``build/avp_slice/``. None of them is committed. Section 6.2 gives their
-read-back in run R11 (release 1.5's layout).
+read-back in run R13 (release 1.6's layout).
 
 =============  ==================================  ==============================================================
 View           File                                Content
@@ -288,10 +297,10 @@ driver into every arc.
 
 Every view is read once by its consumer, and a view that fails to read, or
 reads with a warning, fails ``make views``. The checks and their results in
-run R11 are listed below.
+run R13 are listed below.
 
 =====================  ======================  ===========================================================================
-View                   Reader                  Result in run R11
+View                   Reader                  Result in run R13
 =====================  ======================  ===========================================================================
 LEF                    OpenROAD                one BLOCK of 268.920 x 179.280 um with 570 pins; with the OVERLAP layer
                                                declared, an L of 6 corners and 36,159.0 um2; obstructions cover 100% of
@@ -301,12 +310,12 @@ LEF                    OpenROAD                one BLOCK of 268.920 x 179.280 um
 Liberty, 3 corners     OpenROAD                read without a warning; 782 arcs each, every LEF signal pin present,
                                                2 arcs marked as SRAM estimates
 netlist, SPEF, SDC     OpenSTA (``sta``)       each mode at SS read without a warning; every loaded driver annotated
-                                               (214 drivers without a load, not broken down); setup +7.50 ps and TNS
-                                               0 in func and capture, as the sign-off of run R11 found, hold
-                                               +21.53 ps at SS; shift setup +198.53 ps, hold +28.65 ps
-power-aware netlist    OpenROAD                linked on the kit's LEFs; VDD and VSS reach all 64,394 standard cells,
+                                               (210 drivers without a load, not broken down); setup +4.80 ps and TNS
+                                               0 in func and capture, as the sign-off of run R13 found, hold
+                                               +18.71 ps at SS; shift setup +212.05 ps, hold +20.04 ps
+power-aware netlist    OpenROAD                linked on the kit's LEFs; VDD and VSS reach all 64,143 standard cells,
                                                and the 15 macros in the file
-GDS                    KLayout                 one top cell ``avp_slice`` of 268.920 x 179.280 um with 254 cells;
+GDS                    KLayout                 one top cell ``avp_slice`` of 268.920 x 179.280 um with 252 cells;
                                                nothing on M1 to M9 or V1 to V9 in the notch; all 570 pin labels; 15
                                                empty SRAM cells
 =====================  ======================  ===========================================================================
@@ -329,31 +338,31 @@ on its path to the port register, and an output's hold takes the
 clock-to-output of its one arc. The differences scale with the clock latency
 (about 20 ps at SS and 12 ps at FF on the ingress inputs). The margin of ``make views`` is therefore 35 ps,
 10% of the SS latency of ``core_clk`` in run R3 (342.6 ps), and a model that
-departs further fails the target. The differences in run R11 (model slack less
+departs further fails the target. The differences in run R13 (model slack less
 flat slack, in ps) are listed below.
 
 =====================================  =====  ===========  ===========  ===========  ===========
 Ports                                  Ports  SS setup     SS hold      FF setup     FF hold
 =====================================  =====  ===========  ===========  ===========  ===========
-``in_*`` inputs                        153    +17.1..27.5  +17.3..26.4  +10.3..16.1  +10.6..16.4
-``timestamp``                          32     +18.7..21.4  +19.2..21.3  +11.4..12.3  +11.7..12.7
-``ahb_*`` inputs, ``fabric_rst_n``     52     +11.9..22.7  +9.7..13.6   +6.6..12.6   +5.4..8.0
-``rec_ready`` (SRAM arc, estimate)     1      +29.6        +21.5        +18.4        +13.5
-``rec_data``, ``rec_valid``            257    +0.2..3.1    +14.4..21.2  +0.2..4.0    +5.5..10.9
-``in_ready``                           1      +0.3         +21.2        +0.3         +11.0
-``ahb_*`` outputs, ``irq``             35     +0.2..1.3    +7.9..11.0   +0.2..1.0    +3.3..5.1
+``in_*`` inputs                        153    +17.6..23.5  +17.9..23.9  +11.0..13.6  +11.3..13.9
+``timestamp``                          32     +19.0..21.3  +19.5..21.6  +11.5..12.4  +11.8..12.7
+``ahb_*`` inputs, ``fabric_rst_n``     52     +12.1..22.6  +9.7..13.4   +6.7..12.5   +5.5..7.8
+``rec_ready`` (SRAM arc, estimate)     1      +29.3        +20.9        +18.1        +13.1
+``rec_data``, ``rec_valid``            257    +0.2..3.6    +14.5..20.5  +0.2..4.3    +5.3..10.7
+``in_ready``                           1      +0.3         +20.4        +0.3         +10.4
+``ahb_*`` outputs, ``irq``             35     +0.2..1.1    +8.4..10.8   +0.2..1.0    +3.8..4.9
 =====================================  =====  ===========  ===========  ===========  ===========
 
-At TT the worst differences were +22.6 ps (setup, at ``rec_ready``) and +20.5
-ps (hold, at ``in_count[0]``). The widest at SS is +29.6 ps at ``rec_ready``,
+At TT the worst differences were +22.3 ps (setup, at ``rec_ready``) and +17.5
+ps (hold, at ``in_data[23]``). The widest at SS is +29.3 ps at ``rec_ready``,
 inside the 35 ps margin. The 15 unread inputs and ``ahb_htrans[0]`` have no arc on either
 side, and the scan ports have none in func mode. ``scan_en`` and ``test_mode``
 are held by case analysis.
 
 ``core_rst_n`` is left out. Its bound is a 0.94 ns maximum delay that ignores
 the clock latency, and the model turns it into a setup arc that counts the
-latency, so the model shows 1,170.6 ps of slack at SS where the flat run shows
-876.9 ps. The top times ``core_rst_n`` with the block's SDC, not with the
+latency, so the model shows 1,166.3 ps of slack at SS where the flat run shows
+875.0 ps. The top times ``core_rst_n`` with the block's SDC, not with the
 model. A top that times the ports on the models keeps 35 ps of margin at the
 block's ports, or times them flat on the netlist and SPEF.
 
@@ -390,9 +399,10 @@ full. For metal fill the kit offers no rules: the platform sets no
 ``FILL_CONFIG`` for the flow's ``density_fill``, and its KLayout deck has no
 density rule. The only density rule of the kit's technology LEF for the
 block's layers is on M5, 15% to 90% in 20 um windows stepped by 10 um. In the
-GDS of run R11, M5 covers 7.2% of the L, and 237 of the 283 windows that lie
-inside the L are below 15% (0.3% to 33.7%). The sign-off DRC of run R11, which
-drew 98 of 486 windows, passed without fill.
+GDS of run R13, M5 covers 7.2% of the L, and 239 of the 283 windows that lie
+inside the L are below 15% (0.3% to 33.5%). The sign-off DRC of run R13, which
+drew 98 of 486 windows, passed without fill, and so did a second draw of 98
+other windows (seed 5).
 
 =============
 7 Rebank map
@@ -435,11 +445,11 @@ to the key macro write that records its hit, miss or delete. The latency bench
 and compares every operation with the limit of 6 cycles, the original latency of
 the 256x128 design. It was seen to fail with the limit set to 5 in a scratch
 copy. Its results against the reference model's table run are listed below,
-from run R4 at commit 9d77a84, from run R11, and on the present RTL and cases,
-whose table run has more RADIUS messages with Vendor-Specific attributes.
+from run R4 at commit 9d77a84, from run R11, and from run R13, whose table run
+has more RADIUS messages with Vendor-Specific attributes.
 
 ===============================  =====  =====  ========================  ========================  ========================
-Operations                       Limit  Plan   Run R4                    Run R11                   Present cases
+Operations                       Limit  Plan   Run R4                    Run R11                   Run R13
 ===============================  =====  =====  ========================  ========================  ========================
 with a key write                 6      4      6,884, 4 cycles each      6,884, 4 cycles each      6,916, 4 cycles each
 without a key write              none   none   743                       750                       757
