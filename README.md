@@ -141,11 +141,12 @@ Open items and weaknesses:
   grid is sized for that stricter reading.
 - 12 flop clock pins exceed the flow's own 45 ps clock slew mark at SS
   (worst 48.0 ps), and the macro clock pins reach 124.4 ps.
-- CI takes 18 minutes on an otherwise idle machine (80074ec), close to the
-  20 minutes that it aims at, and 34 minutes beside a flow run on 8 threads
-  (f8b3e18). The flow through global placement takes most of it (1,045 s
-  at 80074ec, 1,938 s at f8b3e18). The routability rounds below are the
-  first place to look.
+- CI misses the 20 minutes that it aims at: 41 minutes at ed7a9eb on an
+  otherwise idle machine (18 at 80074ec), and 34 at f8b3e18 beside a flow
+  run. The flow through global placement takes most of it (2,373 s at
+  ed7a9eb, placement alone 2,005 s, against 1,045 s at 80074ec); the cause
+  of the slower placement was not looked into. The routability rounds
+  below are the first place to look.
 - The placer's routability mode ran four congestion rounds and reverted to
   its snapshot three times in each placement session of R8, inflating at
   most 1.6 um2 of cells (0.01%); its final inflation was 0. It costs time
@@ -185,7 +186,7 @@ with pytest. `.ci/run` installs Icarus, make, pytest and the KLayout module when
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check, with the supply stack pads (in a clean clone with an empty HOME, all 8 steps passed in 18 minutes at commit 80074ec on an otherwise idle machine, and in 34 minutes at f8b3e18 beside a flow run on 8 threads) |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants, the model tests, the case check, the latency bench and the four-state run, beside the flow through global placement; then the early sign-off on the placed database and the floorplan and scan check, with the supply stack pads (in a clean clone with an empty HOME, all 8 steps passed in 18 minutes at commit 80074ec and in 41 minutes at ed7a9eb, each on an otherwise idle machine, and in 34 minutes at f8b3e18 beside a flow run on 8 threads) |
 | `make report` | synthesis, floorplan, power grid, scan, global placement and reports in `build/avp_slice/` |
 | `make gds` | then the clock tree, routing, fill, the timing ECO stage on the routed database (two repair rounds, then a round that gives each tie load a tie cell of its own and the flops still missing setup a later clock, each routed and extracted, and a threshold flavour round; the seconds of each step in `eco_times.txt`) and the GDS |
 | `make views` | the hand-off views: GDS, abstract LEF with the L, netlist and power-aware netlist, SDC of each mode, SPEF at the slow and fast corners and Liberty at SS, TT and FF, each read back by its consumer (doc/integration.rst, section 6) |
